@@ -1,0 +1,31 @@
+// ============================================================================
+// txbf_sync.sv
+// Two-flop level synchronizer
+// ============================================================================
+
+module txbf_sync #(
+  parameter int   WIDTH       = 1,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sync_stage1 <= {WIDTH{RESET_VALUE}};
+      sync_stage2 <= {WIDTH{RESET_VALUE}};
+    end else begin
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign q = sync_stage2;
+
+endmodule
