@@ -1,0 +1,170 @@
+=======================
+hull-txbf Design Review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it, before the design work started. Findings R1 to R13 come from that
+review and S1 to S6 from a second review of the line sequencing, resets and
+memory access. Each finding is listed below with its fix, now part of
+plan.rst and interface.rst, and the test or run that covers it. Runs marked
+planned come with the flow and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Interpolating towards the next sample advances the waveform by f/8
+       sample, and the last code of a 1,024-sample burst reads sample 1,024,
+       which a 10-bit pointer wraps to sample 0.
+     - serious
+     - Interpolate towards the previous sample with w[-1] = w[L] = 0, giving
+       L + 1 codes per burst, with an 11-bit sample pointer.
+     - ``model/test_model.py`` (emitted delay by cross-correlation for f = 0
+       to 15) and bench ``+test=extremes``
+   * - R2
+     - BIST started by the TAP in mid-burst changes ``A_BIST_EN`` under
+       element reads, sends march data to the pulsers, erases the waveform,
+       and restarts after a core reset while the TAP holds its level.
+     - serious
+     - BIST starts only as an event with the sequencer idle. While it runs,
+       ``line_ready`` is 0, triggers are ignored and memory accesses fail.
+       ``A_BIST_EN`` changes only with both enables low around it.
+     - bench ``+test=bist_apb``, ``+test=bist_tap``
+   * - R3
+     - A core reset during a waiting APB write holds ``apb_pready`` low for
+       the whole reset and then performs the old write into the fresh state.
+     - serious
+     - A waiting transfer ends with ``apb_pslverr``, and the core takes a
+       request only after seeing it low since its reset ended.
+     - bench ``+test=core_reset``
+   * - R4
+     - In scan shift the output registers pass every 3-bit value, illegal
+       codes included, and a toggling strobe to the high-voltage pulsers.
+     - serious
+     - Every code is 0 and the strobe low while ``test_mode`` is 1.
+     - bench ``+test=test_mode`` and the scan shift simulation (planned)
+   * - R5
+     - Pin registers on ``scan_en`` and ``rst_n`` put chain data on the scan
+       enable of every flop and on the partition's reset.
+     - serious
+     - ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` are never registered
+       at a pin. Each partition synchronizes its own reset, bypassed in test
+       mode.
+     - scan shift simulation through every chain of the final netlist
+       (planned)
+   * - R6
+     - A trigger one cycle after a line command fires the elements with the
+       previous line's delays and weights.
+     - serious
+     - ``line_ready`` falls at an accepted command and rises only after every
+       partition has loaded and prefetched. Earlier triggers are ignored and
+       counted.
+     - bench ``+test=line_spacing``
+   * - R7
+     - Five macros stacked in facing pairs leave too little room for the
+       datapath, and a channel shared by two macros cannot hold their read
+       registers.
+     - serious
+     - Partition of about 1,500 x 1,180 um with a comb floorplan in which every
+       macro faces its own logic band.
+     - placed and globally routed partition with its congestion map (planned)
+   * - R8
+     - At the platform's strap density the top's own logic alone exceeds the
+       top's share of the IR limit.
+     - serious
+     - The limit at peak is split equally between top and partition, with
+       denser TopMetal1 over the top logic and in the partitions.
+     - ``signoff`` ir at both levels (planned)
+   * - R9
+     - A core reset just after a write edge resets the wrapper's address
+       inside its hold time and overwrites another line's entry.
+     - minor
+     - The wrapper's address, data and mask registers have no reset, and its
+       enables take a reset with synchronized assertion.
+     - bench ``+test=core_reset`` (reads back every line table word not being
+       written)
+   * - R10
+     - The crossing bounds used an option that OpenSTA rejects, which left
+       every crossing unbounded.
+     - minor
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
+       each with its reason.
+     - ``signoff`` early at both levels in CI (planned)
+   * - R11
+     - Three elements per engine gives a fractional number of engines, and
+       one engine would straddle the two waveform copies.
+     - minor
+     - Legal values are 2 and 4, and any other value stops elaboration.
+     - elaboration check in ``txbf_part``, seen to fail with the value 3
+       (planned)
+   * - R12
+     - The power estimate left out scan flops, clock wiring and waveform reads,
+       so the grid would be sized for too little current.
+     - minor
+     - Estimates raised to about 30 mW per partition and 130 mW in all, and
+       the grids sized for them.
+     - bench ``+test=workload`` activity and ``signoff`` power (planned)
+   * - R13
+     - The SRAM data and mask inputs need more hold at the slow corner than a
+       small clock lead covers, so every such pin would need hold buffers.
+     - minor
+     - SRAM clock lead of 0.5 to 1.0 ns, set at the clock-tree stage from the
+       hold requirement and the read path.
+     - ``signoff`` timing, hold at both corners on the SRAM pins (planned)
+   * - S1
+     - A line command during a burst loaded new delays and weights into the
+       shadows that the running burst was using.
+     - serious
+     - A command during a burst is held pending and loaded when the burst
+       ends. Further commands are ignored and counted.
+     - bench ``+test=workload``, ``+test=line_spacing``
+   * - S2
+     - A second trigger on a loaded line started from word buffers already
+       consumed, and a second trigger during a burst restarted the slot phase
+       under it.
+     - serious
+     - ``line_ready`` falls at an accepted trigger, and the line is loaded
+       again after the burst.
+     - bench ``+test=line_spacing``, ``+test=extremes``
+   * - S3
+     - An asynchronous core reset could write a wrong SRAM word through
+       address registers that were reset while the others were not.
+     - minor
+     - Every register that feeds the SRAM wrappers takes a reset with
+       synchronized assertion.
+     - bench ``+test=core_reset``, ``+test=short_reset``
+   * - S4
+     - After an APB reset alone, an acknowledge left from the old transfer
+       could complete a new one.
+     - serious
+     - The core's busy level is synchronized to ``pclk``, and after
+       ``presetn`` the bridge waits for busy and acknowledge both low.
+     - bench ``+test=apb_reset``
+   * - S5
+     - A core reset shorter than a ``pclk`` period could pass unseen by the
+       bridge and leave a waiting transfer hung.
+     - serious
+     - A core-in-reset flag is set asynchronously in the ``pclk`` domain and
+       released through a ``pclk`` synchronizer.
+     - bench ``+test=short_reset``
+   * - S6
+     - A waveform write or a BIST run after a load gave the next burst a mix
+       of old prefetched and new data.
+     - serious
+     - A waveform write is refused during a load, a pending command or a
+       burst, and otherwise unloads the line. BIST clears TABLES_VALID, and
+       line commands are refused until software sets it.
+     - bench ``+test=registers``, ``+test=bist_apb``
+
+The register map and the TAP are covered by ``+test=registers`` and
+``+test=tap``. The BIST and TAP simulations on the final netlist, the scan
+shift simulation and the ``signoff`` timing and IR runs are planned.

@@ -1,0 +1,764 @@
+=======================
+hull-txbf Specification
+=======================
+
+1 Design
+========
+
+hull-txbf is the transmit beamformer of the probe ASIC. It drives the probe's
+32 high-voltage pulsers with five-level sigma-delta codes. Every element sends
+the same excitation waveform, delayed by its own focal delay and scaled by its
+own apodization weight, and receives one code every two core cycles.
+
+The block has two levels. The top, ``hull_txbf``, holds the APB slave, the line
+sequencer, the memory BIST controller, the JTAG TAP and the pulser output
+stage. The partition ``txbf_part`` is hardened once and placed four times,
+``u_part0`` to ``u_part3`` from west to east. Partition p drives elements 8p to
+8p + 7 and holds five 256 x 64 SRAMs.
+
+A transmit line runs in three steps. A line command makes the sequencer
+broadcast a load, and every partition reads the delay and weight of its eight
+elements for that line into shadow registers and prefetches the first waveform
+words. A trigger then makes the sequencer broadcast a fire, and each element
+counts down its coarse delay. When the count expires, the element streams its
+burst. The fetch stage interpolates the waveform at the element's fine delay, a
+multiplier applies the weight, and a fourth-order noise-shaping loop quantizes
+the result. After its last code the element idles with its clock gated.
+
+The ports, the registers and the outcome of concurrent requests are specified
+in interface.rst. The loop coefficients, internal widths, input scaling and
+stability bound are specified in arithmetic.rst.
+
+
+2 Sizing Parameter
+==================
+
+``ELEMENTS_PER_ENGINE`` (N) in package ``txbf_pkg`` sets how many elements share
+one interpolator, multiplier and loop engine. It sets the code rate at 135/N
+MS/s and the number of engines per partition at 8/N. Its values are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - N
+     - Code rate
+     - Engines per partition
+     - Status
+   * - 2
+     - 67.5 MS/s
+     - 4
+     - planned
+   * - 4
+     - 33.75 MS/s
+     - 2
+     - legal
+   * - 3
+     - not built
+     - not built
+     - illegal, elaboration stops with an error
+
+Elements 0 to 3 of a partition read waveform copy 0 and elements 4 to 7 read
+copy 1. With N = 3 one engine would serve elements of both copies, which the
+fetch schedule cannot do, so 3 is illegal. The requirement of a core clock at
+twice the code rate fixes N = 2. The value 4 is kept in case the first
+synthesis is far above the planned cell count. The rest of this specification
+is written for N = 2, so one sample period is two core cycles.
+
+
+3 Datapath
+==========
+
+3.1 Units
+---------
+
+The units of one partition are listed below with their widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 32 40
+
+   * - Unit
+     - Count
+     - Widths
+     - Function
+   * - line loader
+     - 1
+     - delay 16 bits and weight 8 bits per element
+     - one read of the three line tables at the commanded line fills the eight
+       shadow registers
+   * - element control
+     - 8
+     - coarse counter 12 bits, fine fraction 4 bits, sample pointer 11 bits,
+       length compare 11 bits
+     - counts down the coarse delay, steps the sample pointer, ends the burst
+       and enables the element's clock gate
+   * - fetch
+     - 8
+     - three word buffers of 64 bits
+     - holds samples k and k - 1 of the next code and refills from the
+       element's waveform copy
+   * - waveform port
+     - 2
+     - 64-bit words
+     - serves four elements by a fixed 8-cycle slot schedule
+   * - interpolator
+     - 4
+     - 16-bit samples in, 17 bits signed out
+     - two pipeline stages, shared by the two elements of an engine
+   * - weight multiplier
+     - 4
+     - 17 bits signed by 8 bits unsigned, 25 bits signed out
+     - two pipeline stages
+   * - loop engine
+     - 4
+     - 25-bit product in, 3-bit code out, input scaling and state widths in
+       arithmetic.rst
+     - fourth-order loop with a five-level quantizer and state held per
+       element, in which stage A quantizes and stage B updates the integrators
+   * - output stage
+     - 1
+     - 24 code bits
+     - aligns the codes of both elements of every engine and registers them
+       at the south edge
+
+The slot schedule matches the sample rate. An element takes one 16-bit sample
+per sample period, so it needs one 64-bit word every eight cycles. The four
+elements of a waveform port therefore use the four even slots of the schedule,
+and the four odd slots serve configuration accesses. The schedule restarts at
+every fire. After a load, while no burst runs, the prefetch may use every slot.
+
+3.2 Delay and Interpolation
+---------------------------
+
+An element's delay is a 12.4 fixed-point count of samples. Bits 15:4 hold the
+coarse delay D in samples and bits 3:0 the fine delay f in sixteenths of a
+sample. The resolution follows the delay-quantization analysis of the thesis
+"Conformación de haces ultrasónicos mediante muestreo selectivo con
+codificación delta" (M. Parrilla, Universidad Politécnica de Madrid, 2004),
+section 3.7.
+
+The coarse delay is counted in whole sample periods. The fine delay is applied
+by linear interpolation towards the previous sample, so the waveform is delayed
+by f/16 and never advanced. Code k of a burst of length L carries::
+
+   y[k] = w[k] - ((f * (w[k] - w[k-1])) >>> 4)        k = 0 ... L
+
+Here w[-1] and every w[k] with k >= L read as 0, so a burst of L samples gives
+L + 1 codes. The burst length runs from 1 to 1,024 samples and is taken at the
+fire, and every burst starts from cleared loop state. Codes are 3-bit two's
+complement from -2 to +2, and 0 is the idle level.
+
+The formats, the scaling of the product into the loop, the coefficients, the
+integrator widths and saturation, and the stability margin at full weight are
+specified in arithmetic.rst, sections 2 to 8.
+
+
+4 Latency
+=========
+
+The architecture fixes two latencies. An element's loop closes within its own
+two-cycle slot. A trigger reaches every element's first code at most 14 cycles
+after that element's coarse delay, and identically on all 32 elements. The
+registers of the trigger path are listed below, with cycle 1 being the cycle
+whose clock edge samples ``trig``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Register
+     - Level
+   * - 1
+     - input register of ``trig``
+     - top
+   * - 2
+     - sequencer fire register, sent to the four partitions
+     - top
+   * - 3
+     - input register of ``seq_fire``
+     - partition
+   * - 4
+     - element start at coarse delay 0
+     - element control
+   * - 5
+     - sample pair select from the word buffers (words 0 and 1 prefetched at
+       the load)
+     - fetch
+   * - 6, 7
+     - interpolator
+     - engine
+   * - 8, 9
+     - weight multiplier
+     - engine
+   * - 10, 11
+     - loop engine, first element of the engine (the second element follows
+       one cycle later)
+     - engine
+   * - 12
+     - alignment register of the first element
+     - output stage
+   * - 13
+     - output register, which drives ``pulse_code`` through a gate in the top's
+       output stage
+     - output stage
+
+The latency rule follows from the table. When ``trig`` is sampled high after
+low at edge t0 and the trigger is accepted, code k of an element with coarse
+delay D is driven on ``pulse_code`` from edge t0 + 12 + 2D + 2k and is held for
+two cycles. The trigger latency, counted with the sampling cycle as cycle 1 and
+without the 2D cycles of the coarse delay, is 13 cycles, so one cycle of the
+limit is spare. The fine delay does not change it. Every path from the top to a
+partition is one register, wire and buffers, and one register, and the slot
+phase restarts at every fire, so the latency is the same on all 32 elements and
+for every trigger.
+
+
+5 Line Sequencing
+=================
+
+The sequencer keeps three facts: whether a line is loaded (its shadows filled
+and words 0 and 1 of every element prefetched), whether a burst runs, and
+whether a line command is pending. A burst runs from its accepted trigger until
+every element of every partition has sent its last code and is idle again.
+After a core reset nothing is loaded, no burst runs, no command is pending and
+``line_ready`` is 0.
+
+In normal operation a line command arrives while no burst runs. Its load is
+broadcast at once (``seq_load``), and ``line_ready`` rises when every partition
+reports ``part_ready``. A trigger while ``line_ready`` is 1 is accepted.
+``line_ready`` falls, and the fire (``seq_fire``) is broadcast with the burst
+length. When the burst ends, the sequencer loads the current line again, which
+prefetches its first words with the table contents of that moment, and
+``line_ready`` rises once more. The same line can thus be fired repeatedly
+without a new command.
+
+The top ignores ``part_ready`` for a fixed number of cycles after every
+``seq_load`` and ``seq_fire``, so that the pipeline delay of the report is
+covered. A load is complete, and a burst has ended, when every partition
+reports ``part_ready`` after that blanking.
+
+The response of the sequencer to each request is listed below. Requests that
+meet in one cycle, and the timing seen at the ports, are specified in
+interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - Request
+     - Condition
+     - Response
+   * - line command
+     - TABLES_VALID set, BIST idle, no load, nothing pending, no burst and no
+       waveform write
+     - accepted, ``line_ready`` falls and the load starts
+   * - line command
+     - as above, but a burst runs or a waveform write is in progress
+     - accepted and held pending, with its load started when the burst or
+       the write ends
+   * - line command
+     - a load in progress, a command already pending, BIST running, or
+       TABLES_VALID clear
+     - ignored and counted in CMD_DROP
+   * - trigger
+     - ``line_ready`` is 1
+     - accepted, ``line_ready`` falls, the fire is broadcast and FIRE_COUNT
+       counts it
+   * - trigger
+     - ``line_ready`` is 0
+     - ignored and counted in TRIG_DROP
+   * - burst end
+     - a command pending
+     - load of the pending line
+   * - burst end
+     - nothing pending
+     - load of the current line again
+   * - waveform write
+     - a load, a pending command or a burst
+     - refused with ``apb_pslverr``, nothing written
+   * - waveform write
+     - otherwise
+     - written to all eight copies. The line is unloaded, and ``line_ready``
+       stays 0 until the next line command's load is complete
+   * - BIST start
+     - a load, a pending command, a burst, or BIST running
+     - refused (``apb_pslverr`` from APB, no effect from the TAP)
+   * - BIST start
+     - otherwise
+     - the line is unloaded, TABLES_VALID is cleared and BIST runs, with its
+       march held until any APB memory access in progress has completed
+
+A waveform write or a BIST run changes what a loaded line would play, so both
+unload it. Line commands are refused after BIST until software has reloaded the
+tables and set TABLES_VALID again.
+
+
+6 Memories
+==========
+
+6.1 Contents
+------------
+
+All 20 macros are RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um
+(93,181 um2) with signal pins on one long edge on Metal2 and supply pins on
+Metal4. Each stands behind the wrapper ``txbf_sram_256x64``, with ``A_DLY`` tied
+high. The five macros of a partition hold the contents listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Macro
+     - Contents, 256 words of 64 bits
+   * - line table 0
+     - delays of elements 0 to 3, 16 bits each, one word per line
+   * - line table 1
+     - delays of elements 4 to 7
+   * - line table 2
+     - weights of elements 0 to 7, 8 bits each
+   * - waveform 0
+     - 1,024 samples of 16 bits, four per word, read by elements 0 to 3
+   * - waveform 1
+     - the same waveform, read by elements 4 to 7
+
+The word layouts are given with the APB memory windows in interface.rst.
+Configuration writes use the bit mask, so one APB write sets half a word
+without a read-modify-write. A waveform write goes to all eight copies, one
+partition after another.
+
+6.2 Wrapper Timing
+------------------
+
+The wrapper samples a request (enable, write, address, data and mask) into its
+registers at edge E. The macro performs it at edge E + 1, and the read data is
+valid from edge E + 2 in a register placed at the macro's pins. The macro's
+clock-to-output at the slow corner is 5.15 to 5.45 ns, which is why no logic
+stands between the pins and that register.
+
+The macros' clock pins are on their own branch of the tree, 0.5 to 1.0 ns ahead
+of the logic. The lead serves the input hold time at the slow corner, which is
+up to about 1.2 ns on ``A_DIN`` and ``A_BM``, against a clock-to-output of
+about 0.29 ns of the wrapper's registers. It also shortens the read path. It
+costs input setup, which has about 5 ns to spare. The value within this range
+is set at the clock-tree stage from the hold requirement and the read path.
+
+The wrapper's address, data and mask registers have no reset. Its enables are
+cleared by a reset whose assertion is synchronized to ``clk``. Every register
+that feeds the wrapper's registers (the configuration path, the line loader
+and the fetch address logic) takes the same synchronized reset. A core reset
+therefore never lands inside an access, and never changes an address or a
+datum under a write.
+
+6.3 Memory BIST
+---------------
+
+The BIST controller sits at the top, with one collar per macro in the
+partitions. The collar drives the macro's BIST port from a broadcast operation
+(march element, address and data background) and compares the registered read
+data. The algorithm is March C-::
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+It runs on two backgrounds, solid and checkerboard, for one macro kind at a time
+and in all four partitions in parallel. March C- makes 10 operations per
+address, so one kind takes 5,120 operations and the whole test 25,600. For each
+kind the controller holds every enable low for 2 cycles, raises
+``bist_enable``, waits 2 idle cycles, runs the march, waits 2 idle cycles,
+lowers ``bist_enable`` and waits 2 more. ``A_BIST_EN`` thus changes only with
+both enables low in the cycle before and after, as the macro's datasheet
+requires.
+
+BIST starts from an APB write of BIST_CONTROL or from a rising level of the
+TAP's BIST_CONTROL register, under the conditions of section 5. While it runs,
+``line_ready`` is 0, triggers and line commands are ignored and counted, and
+APB accesses to the memory windows end with ``apb_pslverr``. At the end the
+controller reads the fail flags of the four partitions into BIST_RESULT and
+sets the done flag. The macros then hold the last background, and TABLES_VALID
+is clear. A core reset during BIST ends it, and the macros under test keep
+whatever the march had written.
+
+
+7 Clocks, Resets and Modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below. Every target applies at the slow corner (1.08 V,
+125 C), and hold is also met at the fast corner. Uncertainty is 0.2 ns for
+setup and 0.05 ns for hold in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 48
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Drives
+   * - core
+     - ``clk``
+     - 135 MHz
+     - 7.407 ns
+     - datapath, sequencer, registers, BIST, all partition logic
+   * - APB
+     - ``pclk``
+     - 50 MHz
+     - 20 ns
+     - APB bridge, asynchronous to ``clk``
+   * - JTAG
+     - ``tck``
+     - 20 MHz
+     - 50 ns
+     - TAP, asynchronous to both
+
+Crossings use a four-phase request and acknowledge with held data between the
+APB bridge and the registers, and two-flop synchronizers for the TAP's BIST
+control and for status levels. Every crossing and asynchronous input is bounded
+by ``set_max_delay -ignore_clock_latency`` of at most 7.4 ns together with
+``set_false_path -hold``, each with its written reason in the constraints.
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer in that domain. Each partition has its own core
+reset synchronizer. The reset of each domain alone is described below. The
+outcome of accesses during and just after each reset is specified in
+interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Reset
+     - Resets
+     - Seen by the other domains
+   * - ``rst_n``
+     - Sequencer, registers, counters, BIST controller and all partition
+       logic. Codes go to 0 and ``pulse_strobe`` low at once. SRAM contents
+       are kept.
+     - Every APB access ends with ``apb_pslverr``, a waiting one included.
+       The TAP reads the BIST status as idle, and a BIST_CONTROL level that it
+       holds does not restart BIST.
+   * - ``presetn``
+     - APB bridge only.
+     - The core completes a request that it has already taken, so a write is
+       performed. Registers keep their values.
+   * - ``trst_n``
+     - TAP, to Test-Logic-Reset with the BIST_CONTROL level cleared.
+     - The core sees the level fall, which never starts or stops BIST.
+
+Three measures make a core reset safe. Registers that feed the SRAM wrappers
+take the reset with synchronized assertion, as section 6.2 states. The pulser output
+registers take the asynchronous assertion, so the outputs go idle without
+waiting for a clock. The pclk domain holds a core-in-reset flag that is set
+asynchronously by ``rst_n`` and released through a pclk synchronizer, so that
+even a short core reset is seen by the APB bridge.
+
+7.3 Modes
+---------
+
+The timing modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mode
+     - Setting
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - as in section 7.1
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - all three at 25 MHz (40 ns)
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - as in ``shift``, stuck-at capture
+
+While ``test_mode`` is 1, every code is 0 and ``pulse_strobe`` is low, whatever
+the scan data, because shift would otherwise drive illegal codes into the
+high-voltage pulsers. ``test_mode`` also bypasses every reset synchronizer, so
+the reset pins control the flops directly during test. ``clk``, ``rst_n``,
+``test_mode`` and ``scan_en`` are never registered at a pin, because a pin
+register would put chain data on the reset or the scan enable.
+
+7.4 Clock Gates and Scan
+------------------------
+
+Every element has a clock gate (``txbf_clock_gate``, an sg13g2_slgcp_1 with
+``scan_en`` on its test input) that stops its control, fetch and loop state
+between bursts. Every flop except the TAP's is on a scan chain. Each partition
+has eight chains, and the top has four of its own, giving 36 chains at the top
+ports. Lockup latches are placed where a chain changes clock.
+
+
+8 Floorplan
+===========
+
+8.1 Die
+-------
+
+The die is a strip between the pulser array to the south and the receive front
+end to the north. From west to east it holds the top's own logic and then the
+four partitions with a channel between neighbours. A band along the north edge
+carries the top's east-west buses and the clock trunk, and a band along the
+south edge holds the output stage below each partition's code pins. The top
+cannot route across a partition, because the partition uses Metal1 to Metal5
+for signals and its TopMetal1 grid runs north-south. The regions are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - partition
+     - about 1,500 x 1,180
+     - five SRAMs and the partition's cells, 52% utilization
+   * - top logic
+     - about 350 x 1,180
+     - APB bridge, registers, sequencer, BIST controller, TAP, synchronizers
+   * - north band
+     - about 6,120 x 80
+     - broadcast buses, their repeaters, the clock trunk
+   * - south band
+     - about 6,120 x 25
+     - output stage
+   * - channel
+     - 30 wide
+     - readback chain and repeaters
+   * - die
+     - about 6,500 x 1,330
+     - aspect ratio 4.9 : 1
+
+The main sizes follow from the contents.
+
+* Partition area. Five macros take 465,903 um2. The cells take about
+  450,000 um2 including the clock tree and repair buffers (section 11). At 52%
+  utilization, with the macros counted as placed area, this needs 1.76 mm2,
+  which is 1,500 x 1,180 um. A width of 1,400 um would give 55%.
+* Partition height. The comb of section 8.2 stacks five macro rows of
+  118.78 um, each over its own logic band of about 100 um, which is 1,094 um.
+  The remaining 86 um at the south edge hold the loop engines and the output
+  registers.
+* Top logic width. About 216,000 um2 of cells at 52% over the partition height
+  need 350 um.
+* North band height. The partition ports on the north edge give about 95 nets
+  that run east-west (configuration bus 49, sequencer bus 21, BIST bus 17,
+  ready 4, and the reset and test controls). The band is sized for about 140,
+  half again as many. Metal3 and Metal5 are the horizontal signal layers, with
+  a track pitch of 0.48 um, so 80 um gives 2 x 166 tracks, about 300 after the
+  clock trunk and the Metal5 straps. The nets thus use less than half of the
+  tracks, which leaves room for the repeaters' detours.
+* South band height. The output stage is a gate per code bit (96) plus the
+  strobe's buffers, which fit in six rows of 3.78 um.
+* Die width. 350 um of top logic, four partitions, and four channels of 30 um
+  give 6,470 um, and the core margin makes it 6,500 um.
+* Die height. 1,180 + 80 + 25 um gives 1,285 um, and the margins for the
+  pins and the supply taps make it 1,330 um.
+
+Channels are at most 30 um wide, which the requirements set as a limit.
+Utilization, channel widths, keep-outs, pin sides and macro orientation are
+checked on the placed design by a script in CI.
+
+8.2 Partition
+-------------
+
+The first partition floorplan is a comb. The five SRAMs stand in one column
+against the west edge, unrotated (R0), with their pins on the south edge facing
+a logic band of their own below each macro. No two macros share a channel. A
+band holds that macro's read registers, collar and write path, and the two
+waveform bands also hold the word buffers and sample selection of their four
+elements. The east column, about 650 um wide, holds the configuration port,
+the line loader, element control, interpolators and multipliers. The loop
+engines and the output stage run along the south edge in element order, below
+the code pins.
+
+The macros are never turned by 90 degrees, because their Metal4 supply pins
+must be crossed by the horizontal Metal5 straps. The comb is a starting point.
+It is judged at global route of one placed partition, with the congestion map,
+before the outline joins the limits.
+
+8.3 Pin Sides
+-------------
+
+The pin sides of both levels are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Level
+     - Ports
+     - Edge
+   * - top
+     - clocks, resets, ``trig``, ``line_*``, APB, JTAG, ``test_mode``,
+       ``scan_en``
+     - north, ``clk`` at the middle
+   * - top
+     - ``scan_in``, ``scan_out``
+     - north, each partition's chains above it
+   * - top
+     - ``pulse_code``, ``pulse_strobe``
+     - south, in element order from west to east at the element pitch
+   * - partition
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``cfg_*``, ``seq_*``,
+       ``bist_*``, ``part_ready``
+     - north
+   * - partition
+     - ``rb_in``
+     - east
+   * - partition
+     - ``rb_out``
+     - west
+   * - partition
+     - ``pulse_code``
+     - south
+
+
+9 Clocking
+==========
+
+``clk`` enters at the middle of the north edge. The trunk runs east and west
+in the north band to the clock pin of each partition and to the top's logic
+region. The four partitions are the same hardened block, so their internal
+insertion delays are equal. The top's tree treats each partition clock pin as a
+sink with that insertion delay, so that the registers on either side of every
+top-to-partition path, the fire path among them, see the same clock arrival.
+This keeps the trigger latency equal on all 32 elements.
+
+Inside a partition, the SRAM clock pins are on their own branch with the lead
+of section 6.2. The element clock gates sit at the leaves of the element
+control and loop branches. ``pclk`` and ``tck`` have small trees in the top's
+logic region only.
+
+
+10 Power
+========
+
+10.1 Grid
+---------
+
+The partition grid has Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, with the partition's supply pins on TopMetal1. Metal5 straps
+run over every macro's Metal4 supply pins. The top adds a TopMetal2 trunk along
+the north band, fed by five taps per rail on TopMetal2 at the north edge,
+TopMetal2 straps across the strip that meet the partitions' TopMetal1, and its
+own TopMetal1 straps over the top logic region. TopMetal2 carries power only.
+Decap fills at least half of the filler area and is placed before detailed
+routing.
+
+10.2 IR Budget
+--------------
+
+The limit is a static drop of 2% per rail at 1.25 times peak load. Peak load is
+the workload run of the testbench: all 32 elements at full weight, bursts of
+the longest length, triggers at the shortest interval that ``line_ready``
+allows, and APB writing the line tables throughout. The budget is derived
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Drop
+     - Reason
+   * - limit at 1.25 times peak
+     - 2%
+     - requirement
+   * - limit at peak
+     - 1.6%
+     - the drop is linear in current
+   * - top share
+     - 0.8%
+     - taps to the partitions' north edges, and taps to the top's own cells
+   * - partition share
+     - 0.8%
+     - north edge to the partition's worst cell
+
+The levels share the limit because their drops add. The partition is signed
+off with its grid fed only at its north edge, where the trunk meets its straps.
+This is the worst case, because the top's TopMetal2 straps across the partition
+can only add feed points. The partition's worst point is thus its south edge,
+where the pulser outputs and the loop engines crowd. At the slow corner of
+1.08 V each share is 8.6 mV.
+
+A strap fed at one end and loaded evenly along its length drops I R / 2 at the
+far end. Spread evenly over the partition's width, about 30 mW per partition
+(section 11) is 27.8 mA per rail. TopMetal1 has about 18 mOhm per square, and
+the straps run 1,180 um to the south edge. The drop of the TopMetal1 straps is
+then about 0.2 mV divided by their density per rail. At the platform's default
+of 2.2 um every 75.6 um (2.9%) it would take 6.8 mV, four fifths of the
+partition's share, before the vias, the Metal5 straps and the uneven current
+of the south rows. The partition therefore uses TopMetal1 straps of about 10%
+density per rail, which brings their part to about 2 mV. TopMetal1 carries no
+partition signals, so the density costs no routing. The top's own logic draws
+about 12 mW over a width of 350 um, which gives about 12 mV at the default
+density and needs the same denser TopMetal1 over the top logic region. These
+are estimates. The ``signoff`` IR check at both levels, with the workload's
+power and the real taps, decides.
+
+
+11 Estimates
+============
+
+The estimates below size the outline and the grid. They are replaced by the
+measured figures of the first synthesis and the first power run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 30 26
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - Power at peak (mW)
+   * - partition
+     - 18,000
+     - 3,950
+     - 450,000 after clock tree and repair
+     - 30, of which SRAM reads 7
+   * - top own
+     - 11,000
+     - 1,800
+     - 216,000
+     - 12
+   * - whole
+     - 83,000
+     - 17,600
+     - 2.0 mm2, with 1.86 mm2 of SRAM
+     - 130
+
+Every figure in the table is an estimate. The power figure is the one that
+sizes the grid, and it rests on scan flops at 10.8 fJ per clock edge, clock
+wiring and waveform reads, plus datapath switching.
+
+
+12 Verification
+===============
+
+A bit-accurate Python model (``model/``) comes before the RTL and produces the
+expected code streams. The top testbench checks every code against the model
+and is written from this specification and interface.rst. The partition is
+tested where it stands, by the top's testbench. The workload run measures the
+code rate and the trigger latency and its spread, and gives the activity for
+the power run.
+
+``signoff`` is the sign-off at both levels. The project's own scripts cover
+what it does not: a scan shift simulation through every chain with the pulser
+ports held idle, a four-state simulation in which no control output is unknown
+after reset, flat timing across the hierarchy, utilization, channel widths, pin
+sides, the distance of every flop from a spare-cell group, the decap share,
+and the BIST and TAP simulations on the final netlist. design_review.rst lists
+the test or run that covers each review finding.
