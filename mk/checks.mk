@@ -1,0 +1,144 @@
+# ==============================================================================
+# checks.mk
+# Four-state reset check and scan shift simulation
+# ==============================================================================
+
+CHECKS_DIR     = build/checks
+CHECKS_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_CELLS   = $(CHECKS_KIT)/sg13g2_stdcell
+CHECKS_SRAM    = RM_IHPSG13_1P_256x64_c2_bm_bist
+CHECKS_RTL     = rtl/txbf_pkg.sv $(filter-out rtl/txbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECKS_RESULTS = build/flow/results/ihp-sg13g2
+CHECKS_FINAL   = $(CHECKS_RESULTS)/hull_txbf/base/6_final.v $(CHECKS_RESULTS)/txbf_part/base/6_final.v
+
+# Gate-level netlists of hull_txbf (with the partition's) or of txbf_part alone
+NETLIST ?=
+
+# A run passes only on its own summary line with no failure
+define checks_verdict
+grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(1)
+endef
+
+# ------------------------------------------------------------------------------
+# Four-state reset check (Icarus)
+# ------------------------------------------------------------------------------
+# The kit's flop and latch models drive Q and Q_N through zero-delay buffers.
+# Behind a clock tree Icarus then lets a flop sample its neighbour's new
+# value at the same edge, so a run-time copy of the models puts a 100 ps
+# delay on those outputs.
+XCHECK_DIR     = $(CHECKS_DIR)/xcheck
+XCHECK_Q_DELAY = 0.1
+XCHECK_FAULT  ?= none
+XCHECK_FAULTS  = short_reset x_input
+XCHECK_DESIGN  = $(if $(NETLIST),$(NETLIST),$(CHECKS_RTL))
+
+define xcheck_compile
+	mkdir -p $(XCHECK_DIR)
+	for file in $(XCHECK_DESIGN); do \
+	  test -f $$file || { echo "xcheck: no file $$file"; exit 1; }; \
+	done
+	sed -e 's/buf (Q, int_fwire_IQ);/buf #(`TXBF_Q_DELAY) (Q, int_fwire_IQ);/' \
+	    -e 's/buf (Q_N, int_fwire_IQN);/buf #(`TXBF_Q_DELAY) (Q_N, int_fwire_IQN);/' \
+	    $(CHECKS_CELLS)/verilog/sg13g2_stdcell.v > $(XCHECK_DIR)/sg13g2_stdcell_q_delay.v
+	test $$(grep -c 'TXBF_Q_DELAY' $(XCHECK_DIR)/sg13g2_stdcell_q_delay.v) -eq 21 || \
+	  { echo "xcheck: the kit's flop models no longer match the Q delay edit"; exit 1; }
+	iverilog -g2012 -DFUNCTIONAL -DTXBF_Q_DELAY=$(XCHECK_Q_DELAY) -s xcheck_tb \
+	  -o $(XCHECK_DIR)/xcheck.vvp \
+	  tests/xcheck/xcheck_tb.sv $(XCHECK_DESIGN) \
+	  $(XCHECK_DIR)/sg13g2_stdcell_q_delay.v $(CHECKS_CELLS)/verilog/sg13g2_udp.v \
+	  $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHECKS_SRAM).v \
+	  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  > $(XCHECK_DIR)/compile.log 2>&1 || { cat $(XCHECK_DIR)/compile.log; exit 1; }
+endef
+
+.PHONY: xcheck xcheck-self-test
+xcheck:
+	$(xcheck_compile)
+	vvp -n $(XCHECK_DIR)/xcheck.vvp +fault=$(XCHECK_FAULT) > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	status=$$?; cat $(XCHECK_DIR)/xcheck.log; \
+	test $$status -eq 0 && $(call checks_verdict,$(XCHECK_DIR)/xcheck.log)
+
+# Each planted fault must make the check fail
+xcheck-self-test:
+	$(xcheck_compile)
+	for fault in $(XCHECK_FAULTS); do \
+	  if vvp -n $(XCHECK_DIR)/xcheck.vvp +fault=$$fault > $(XCHECK_DIR)/self_test_$$fault.log 2>&1 && \
+	     $(call checks_verdict,$(XCHECK_DIR)/self_test_$$fault.log); then \
+	    echo "xcheck self-test: $$fault passed the check"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(XCHECK_DIR)/self_test_$$fault.log | head -n 4; \
+	  grep -E '^[0-9]+ passed' $(XCHECK_DIR)/self_test_$$fault.log; \
+	  echo "xcheck self-test: $$fault failed the check"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation (Verilator)
+# ------------------------------------------------------------------------------
+# SCAN_FAULT plants a fault for the self-test: 'cut' ties the first SCD pin of
+# a copy of the netlist low, 'length' expects chain 0 one flop longer than
+# traced, and 'gating' shifts with test_mode low.
+SCAN_DIR      = $(CHECKS_DIR)/scan
+SCAN_NETLIST ?= $(if $(NETLIST),$(NETLIST),$(CHECKS_FINAL))
+SCAN_FAULT   ?= none
+SCAN_SEED     = 1
+SCAN_JOBS     = 4
+SCAN_LIBERTY  = $(CHECKS_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_slow_1p08V_125C.lib
+
+SCAN_CUT      = $(SCAN_DIR)/cut_netlist.v $(wordlist 2,99,$(SCAN_NETLIST))
+SCAN_CUT_EDIT = 0,/\.SCD([^)]*)/s//.SCD(1'b0)/
+SCAN_INPUT    = $(if $(filter cut,$(SCAN_FAULT)),$(SCAN_CUT),$(SCAN_NETLIST))
+SCAN_PLUSARGS = $(if $(filter length,$(SCAN_FAULT)),+length_offset=1) \
+                $(if $(filter gating,$(SCAN_FAULT)),+test_mode=0)
+
+# Models, chain trace and simulator for the netlist files $(1)
+define scan_build
+	mkdir -p $(SCAN_DIR)
+	for file in $(SCAN_NETLIST); do \
+	  test -f $$file || { echo "scan-sim: no netlist $$file"; exit 1; }; \
+	done
+	$(if $(filter $(SCAN_DIR)/cut_netlist.v,$(1)),sed "$(SCAN_CUT_EDIT)" $(firstword $(SCAN_NETLIST)) > $(SCAN_DIR)/cut_netlist.v)
+	python3 tests/scan/cell_models.py $(firstword $(SCAN_LIBERTY)) $(SCAN_DIR)/sg13g2_cells.sv \
+	  --hand-written tests/scan/clock_gates.sv
+	python3 tests/scan/scan_chains.py --liberty $(SCAN_LIBERTY) \
+	  --header $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/scan_chains.txt $(1)
+	rm -rf $(SCAN_DIR)/obj
+	verilator --binary --timing -j $(SCAN_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT --top-module scan_shift_tb -Mdir $(SCAN_DIR)/obj -I$(SCAN_DIR) -o scan_shift \
+	  tests/scan/scan_shift_tb.sv $(SCAN_DIR)/sg13g2_cells.sv tests/scan/clock_gates.sv \
+	  tests/scan/sram_stand_in.sv $(1) > $(SCAN_DIR)/build.log 2>&1 || \
+	  { tail -n 40 $(SCAN_DIR)/build.log; exit 1; }
+endef
+
+# Shift run with plusargs $(1) into log $(2)
+define scan_run
+	$(SCAN_DIR)/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) $(1) > $(2) 2>&1 && \
+	$(call checks_verdict,$(2))
+endef
+
+.PHONY: scan-sim scan-sim-self-test
+scan-sim:
+	case "$(SCAN_FAULT)" in none|cut|length|gating) ;; *) echo "scan-sim: no fault $(SCAN_FAULT)"; exit 1;; esac
+	$(call scan_build,$(SCAN_INPUT))
+	sed -n '1,6p' $(SCAN_DIR)/scan_chains.txt
+	$(call scan_run,$(SCAN_PLUSARGS),$(SCAN_DIR)/scan_shift.log); \
+	status=$$?; cat $(SCAN_DIR)/scan_shift.log; exit $$status
+
+# Each planted fault must make the simulation fail
+define scan_expect_failure
+	if $(call scan_run,$(1),$(SCAN_DIR)/self_test_$(2).log); then \
+	  echo "scan-sim self-test: $(2) passed the check"; exit 1; \
+	fi; \
+	grep '^FAIL chain' $(SCAN_DIR)/self_test_$(2).log | head -n 3; \
+	grep '^FAIL' $(SCAN_DIR)/self_test_$(2).log | grep -v '^FAIL chain' || true; \
+	grep -E '^[0-9]+ passed' $(SCAN_DIR)/self_test_$(2).log; \
+	echo "scan-sim self-test: $(2) failed the check"
+endef
+
+scan-sim-self-test:
+	$(call scan_build,$(SCAN_NETLIST))
+	$(call scan_expect_failure,+length_offset=1,length)
+	$(call scan_expect_failure,+test_mode=0,gating)
+	$(call scan_build,$(SCAN_CUT))
+	grep '^chain' $(SCAN_DIR)/scan_chains.txt | grep -v traced || true
+	$(call scan_expect_failure,,cut)
