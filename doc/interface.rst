@@ -400,9 +400,11 @@ Here t\ :sub:`last` = t0 + 12 + 2 D\ :sub:`max` + 2L is the edge that drives
 the last code of the burst, D\ :sub:`max` being the largest coarse delay of the
 line. The shortest line interval, from an accepted trigger to the next edge at
 which a trigger can be accepted, is therefore 12 + 2 D\ :sub:`max` + 2L +
-T\ :sub:`reload` cycles. T\ :sub:`load` and T\ :sub:`reload` are fixed by the
-RTL and are the values that the testbench's line spacing run measures. A
-trigger sampled at the edge at which ``line_ready`` rises is accepted.
+T\ :sub:`reload` cycles. T\ :sub:`load` is 21 cycles while no waveform read
+is waiting for a configuration slot, and each such read can lengthen it by up
+to 8 cycles. T\ :sub:`reload` is at most 20 cycles. It depends on the slot
+phase at the end of the burst, and the testbench measured 16 to 19. A trigger
+sampled at the edge at which ``line_ready`` rises is accepted.
 
 3.3 Requests in One Cycle
 -------------------------
