@@ -1,0 +1,200 @@
+# ==============================================================================
+# Makefile
+# Build of hull-txbf from RTL to layout
+# ==============================================================================
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the flow directory of OpenROAD-flow-scripts)
+endif
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT must name the directory that holds ihp-sg13g2)
+endif
+
+NUM_CORES ?= 8
+WORK_HOME := $(CURDIR)/build/flow
+PLATFORM  := ihp-sg13g2
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txbf_part/config.mk
+TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hull_txbf/config.mk
+
+PART_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/base
+
+# The top reads the partition's views from this stage
+PART_ABSTRACT_SOURCE ?= 6_final
+stage_of_3_place = place
+stage_of_4_cts   = cts
+stage_of_5_1_grt = grt
+stage_of_6_final = final
+
+.PHONY: all signoff clean part_clean top_clean
+all: top_final
+
+# The flow does not track its hook scripts: after a change to one, clean the
+# level and build it again.
+part_clean:
+	$(PART) clean_all
+
+top_clean:
+	$(TOP) clean_all
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+.PHONY: part_synth part_floorplan part_place part_cts part_grt part_route part_final part_abstract
+
+part_synth:
+	$(PART) synth
+
+part_floorplan:
+	$(PART) floorplan
+
+part_place:
+	$(PART) place
+
+part_cts:
+	$(PART) cts
+
+part_grt:
+	$(PART) 5_1_grt
+
+part_route:
+	$(PART) route
+
+part_final:
+	$(PART) finish
+
+# One session for each corner: with several corners loaded, the fast view
+# would get the slow clock-to-output. Each view's library gets its corner's
+# name, since the timer keeps only the first of several equal names.
+part_abstract: part_$(stage_of_$(PART_ABSTRACT_SOURCE))
+	for corner in fast typ slow; do \
+	  $(PART) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) || exit 1; \
+	  sed -i "s/^library (txbf_part)/library (txbf_part_$$corner)/" $(PART_RESULTS)/txbf_part_$$corner.lib; \
+	done
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+# The flow tracks the stages of each level itself. The partition's views are
+# made once if missing and again by 'make part_abstract', which the final
+# top stage always runs first.
+PART_VIEWS = $(PART_RESULTS)/txbf_part.lef \
+             $(PART_RESULTS)/txbf_part_slow.lib \
+             $(PART_RESULTS)/txbf_part_typ.lib \
+             $(PART_RESULTS)/txbf_part_fast.lib
+
+$(PART_VIEWS) &:
+	$(MAKE) part_abstract
+
+.PHONY: top_synth top_floorplan top_place top_cts top_grt top_route top_final
+
+top_synth: $(PART_VIEWS)
+	$(TOP) synth
+
+top_floorplan: $(PART_VIEWS)
+	$(TOP) floorplan
+
+top_place: $(PART_VIEWS)
+	$(TOP) place
+
+top_cts: $(PART_VIEWS)
+	$(TOP) cts
+
+top_grt: $(PART_VIEWS)
+	$(TOP) 5_1_grt
+
+top_route: $(PART_VIEWS)
+	$(TOP) route
+
+top_final: part_abstract
+	$(TOP) finish
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# Cell counts of every stage that exists, with and without buffers
+CELL_STAGES = 1_synth 2_1_floorplan 3_place 4_cts 6_final
+
+define count_cells
+	rm -f $(WORK_HOME)/reports/$(PLATFORM)/$(1)/base/cells.txt
+	for stage in $(CELL_STAGES); do \
+	  if [ -f $(WORK_HOME)/results/$(PLATFORM)/$(1)/base/$$stage.odb ]; then \
+	    TXBF_ODB=$(WORK_HOME)/results/$(PLATFORM)/$(1)/base/$$stage.odb \
+	    TXBF_CELLS=$(WORK_HOME)/reports/$(PLATFORM)/$(1)/base/cells.txt \
+	    openroad -no_init -exit scripts/cell_counts.tcl > /dev/null || exit 1; \
+	  fi; \
+	done
+	cat $(WORK_HOME)/reports/$(PLATFORM)/$(1)/base/cells.txt
+endef
+
+.PHONY: part_cells top_cells
+part_cells:
+	$(call count_cells,txbf_part)
+
+top_cells:
+	$(call count_cells,hull_txbf)
+
+# Slack at one stage, each corner in a session of its own
+TIMING_STAGE ?= 3_place
+
+define report_timing
+	for corner in slow fast; do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$$corner \
+	    TXBF_STAGE=$(TIMING_STAGE) CORNERS=$$corner || exit 1; \
+	done
+endef
+
+.PHONY: part_timing top_timing
+part_timing:
+	$(call report_timing,$(PART))
+
+top_timing:
+	$(call report_timing,$(TOP))
+
+# Layout picture of one stage. Where the global route left a congestion
+# report, a second picture marks its overflowing cells.
+IMAGE_STAGE ?= 3_place
+IMAGE_DIR   ?= $(WORK_HOME)/images
+PYTHON_EXE  ?= python3
+
+define draw_layout
+	mkdir -p $(IMAGE_DIR)
+	$(1) run RUN_SCRIPT=$(CURDIR)/scripts/layout_export.tcl RUN_LOG_NAME_STEM=image_$(IMAGE_STAGE) \
+	  TXBF_STAGE=$(IMAGE_STAGE) TXBF_IMAGE=$(IMAGE_DIR)/$(2)_$(IMAGE_STAGE)
+	$(PYTHON_EXE) scripts/layout_image.py --shapes $(IMAGE_DIR)/$(2)_$(IMAGE_STAGE)_shapes.csv \
+	  --output $(IMAGE_DIR)/$(2)_$(IMAGE_STAGE).png
+	for report in congestion congestion_probe; do \
+	  if [ -f $(WORK_HOME)/reports/$(PLATFORM)/$(2)/base/$$report.rpt ]; then \
+	    $(PYTHON_EXE) scripts/layout_image.py --shapes $(IMAGE_DIR)/$(2)_$(IMAGE_STAGE)_shapes.csv \
+	      --overflow $(WORK_HOME)/reports/$(PLATFORM)/$(2)/base/$$report.rpt \
+	      --output $(IMAGE_DIR)/$(2)_$(IMAGE_STAGE)_$$report.png; \
+	  fi; \
+	done
+endef
+
+# Global route that tolerates overflow, for the congestion map
+.PHONY: part_route_probe top_route_probe
+part_route_probe: part_cts
+	$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
+
+top_route_probe: top_cts
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
+
+.PHONY: part_image top_image
+part_image:
+	$(call draw_layout,$(PART),txbf_part)
+
+top_image:
+	$(call draw_layout,$(TOP),hull_txbf)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+signoff: all
+	signoff run signoff/txbf_part.toml
+	signoff run signoff/hull_txbf.toml
+
+clean:
+	rm -rf $(WORK_HOME)

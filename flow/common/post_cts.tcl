@@ -1,0 +1,15 @@
+# ==============================================================================
+# post_cts.tcl
+# Port budgets on the built tree, then timing repair
+# ==============================================================================
+
+# Port delays count from the mean clock arrival once the tree exists, so the
+# SDC is read again before repair. The flow has dropped SDC_FILE by now.
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(TXBF_FLOW_SDC)]
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,87 @@
+# ==============================================================================
+# config.mk
+# Flow settings of the top hull_txbf
+# ==============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = hull_txbf
+export DESIGN_NICKNAME = hull_txbf
+
+export TXBF_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export TXBF_FLOW := $(TXBF_ROOT)/flow
+
+PART_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/base
+SRAM       = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# The partition is a hard macro: its abstract, one Liberty view per corner,
+# and its layout. The SRAM views come along, since the RTL of the SRAM
+# wrapper is read with the rest and the GDS merge needs the macro.
+export ADDITIONAL_LEFS      = $(PART_VIEWS)/txbf_part.lef $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(PART_VIEWS)/6_final.gds $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PART_VIEWS)/txbf_part_slow.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PART_VIEWS)/txbf_part_fast.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PART_VIEWS)/txbf_part_typ.lib  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(TXBF_ROOT)/rtl/txbf_pkg.sv \
+                            $(filter-out %/txbf_pkg.sv,$(sort $(wildcard $(TXBF_ROOT)/rtl/*.sv)))
+export SYNTH_BLACKBOXES   = txbf_part
+export SDC_FILE           = $(TXBF_ROOT)/constraints/hull_txbf/flow.sdc
+export TXBF_FLOW_SDC      = $(SDC_FILE)
+
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Four partitions of 1,500 um in a row with 30 um channels, the top's own
+# logic (350 um) to the west, a north band of about 80 um for the broadcast
+# buses and the clock trunk, and a south band for the pulser stage.
+export DIE_AREA  = 0 0 6500.16 1300.32
+export CORE_AREA = 4.80 3.78 6495.36 1296.54
+
+export MAKE_TRACKS        = $(TXBF_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL      = $(TXBF_FLOW)/common/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+
+export POST_FLOORPLAN_TCL = $(TXBF_FLOW)/hull_txbf/floorplan.tcl
+export PDN_TCL            = $(TXBF_FLOW)/hull_txbf/pdn.tcl
+export POST_PDN_TCL       = $(TXBF_FLOW)/hull_txbf/taps.tcl
+
+# The partitions are placed by the floorplan script. The macro placer still
+# checks the free area first, with this halo round every fixed partition.
+export MACRO_PLACE_HALO   = 3.78 3.78
+
+# The TAP stays off the chains
+export TXBF_SCAN_CHAINS   = 4
+export TXBF_SCAN_FIRST    = 32
+export TXBF_SCAN_EXCLUDE  = u_tap/*
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TXBF_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.06

@@ -1,0 +1,41 @@
+# ==============================================================================
+# pdn.tcl
+# Top power grid, supply trunk and partition connections
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# The partitions obstruct TopMetal1, so the upright straps stand only over
+# the top's own logic, the bands and the channels. At 50 um per net they
+# hold the top logic region to about 3 mV at 12 mW. Where a channel falls
+# between two straps, pdngen adds a pair of its own to the channel.
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 50.00 -offset 10.00
+
+# Supply trunk, two rows of TopMetal2 along the whole strip. The lower row
+# lies over the partitions' north edges and meets their TopMetal1 straps
+# there, the upper row feeds the north band and carries the taps.
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.00 -spacing 2.00 -pitch 2000.0 -offset 1160.22
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.00 -spacing 2.00 -pitch 2000.0 -offset 1246.22
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+# Their supply pins are their TopMetal1 straps: vias to the trunk only
+define_pdn_grid -name partition -macro -cells txbf_part -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,78 @@
+# ==============================================================================
+# config.mk
+# Flow settings of the partition txbf_part
+# ==============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = txbf_part
+export DESIGN_NICKNAME = txbf_part
+
+export TXBF_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export TXBF_FLOW := $(TXBF_ROOT)/flow
+
+SRAM     = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Timing is repaired at both corners. Synthesis maps against the slow corner.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(TXBF_ROOT)/rtl/txbf_pkg.sv \
+                            $(filter-out %/txbf_pkg.sv,$(sort $(wildcard $(TXBF_ROOT)/rtl/*.sv)))
+export SDC_FILE           = $(TXBF_ROOT)/constraints/txbf_part/flow.sdc
+export TXBF_FLOW_SDC      = $(SDC_FILE)
+
+# The area script maps faster logic on this kit than the speed script. ABC's
+# buffers are removed at the floorplan, and cells are counted without them.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# 1,500 x 1,180 um: five SRAMs of 93,181 um2 and about 450,000 um2 of cells
+# after the tree and repair, at 52% of the core.
+export DIE_AREA  = 0 0 1500.00 1179.36
+export CORE_AREA = 4.80 3.78 1495.20 1175.58
+
+export MAKE_TRACKS        = $(TXBF_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL      = $(TXBF_FLOW)/common/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+export POST_FLOORPLAN_TCL = $(TXBF_FLOW)/txbf_part/floorplan.tcl
+export PDN_TCL            = $(TXBF_FLOW)/txbf_part/pdn.tcl
+
+export TXBF_SCAN_CHAINS   = 8
+export TXBF_SCAN_FIRST    = 0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The Liberty fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TXBF_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.06

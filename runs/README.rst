@@ -1,0 +1,127 @@
+===================
+hull-txbf flow runs
+===================
+
+1 Runs
+======
+
+Each row below is one run of the flow on the full-size netlist at 7.407 ns.
+Slack is at the slow corner (1.08 V, 125 C) in ns, timed with one corner per
+session by ``make part_timing`` or ``make top_timing``. Placed slack uses ideal
+clocks and placement parasitics. Hold is shown for the stage where it was last
+repaired or, before the tree, as seen with ideal clocks. Overflow is the total
+of the global router's congestion report. Area is the share of the core taken
+by cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Id
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `Grid with core Metal5 straps <part_grid.rst>`_
+     - part-1
+     - txbf_part
+     - power grid, stopped
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - 58%
+   * - `Comb as planned <part_comb.rst>`_
+     - part-2
+     - txbf_part
+     - global route
+     - -0.178 placed, -0.380 tree
+     - -4.02 placed
+     - +0.06 (tree)
+     - 2,940
+     - not run
+     - 59% placed
+   * - `Band regions <part_band_regions.rst>`_
+     - part-3
+     - txbf_part
+     - global placement, failed
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - --
+   * - `Waveform bands by content <part_tall_bands.rst>`_
+     - part-4
+     - txbf_part
+     - global route
+     - -0.060 placed, -1.317 tree
+     - -0.48 placed, -2.71 tree
+     - +0.097 (tree)
+     - 1,832
+     - not run
+     - 59% placed, 66% tree
+   * - `Abstract from placement <top_abstract.rst>`_
+     - top-1
+     - hull_txbf
+     - placement
+     - -4.294
+     - -223.9
+     - +0.236 ideal
+     - --
+     - not run
+     - 85%
+   * - `Abstract after the tree <top_abstract.rst>`_
+     - top-2
+     - hull_txbf
+     - placement
+     - -1.557
+     - -50.75
+     - +0.236 ideal
+     - --
+     - not run
+     - 85%
+   * - `North band kept free <top_north_band.rst>`_
+     - top-3
+     - hull_txbf
+     - placement
+     - -0.566
+     - -16.93
+     - +0.249 ideal
+     - --
+     - not run
+     - 85%
+
+2 Pictures
+==========
+
+The pictures are drawn by ``make part_image`` and ``make top_image``
+(``scripts/layout_image.py``). Cells are blue, SRAMs and partitions orange,
+keep-outs grey, supply straps light grey (TopMetal1) and pink (TopMetal2), taps
+green and signal pins red.
+
+The partition of run part-4 after clock tree synthesis:
+
+.. image:: txbf_part_layout.png
+
+The same with the global router's overflowing cells in red (``make
+part_route_probe``), darker for more overflow:
+
+.. image:: txbf_part_congestion.png
+
+The top of run top-3 after placement:
+
+.. image:: hull_txbf_layout.png
+
+3 Not run
+=========
+
+Detailed routing, antenna repair, fill, GDS, DRC, LVS, extraction, IR drop and
+``signoff`` were not run in any of these runs. The top was not taken past
+placement. The partition's views for the top are estimates, written from its
+clock-tree stage before routing.
