@@ -198,3 +198,9 @@ signoff: all
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# ------------------------------------------------------------------------------
+# Own checks and continuous integration
+# ------------------------------------------------------------------------------
+include mk/checks.mk
+include mk/ci.mk
