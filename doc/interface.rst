@@ -471,7 +471,9 @@ memory windows, with the partition's arbitration.
 A transfer ends with ``apb_pslverr`` in the cases listed in section 5.5 and in
 section 7. A write that ends with ``apb_pslverr`` is not performed, except
 where section 8 says otherwise for a core reset. ``apb_prdata`` is 0 whenever
-``apb_pslverr`` is 1.
+``apb_pslverr`` is 1. It changes only at the rising edge of ``pclk`` at which
+``apb_pready`` rises, and otherwise holds its value until ``presetn`` clears
+it.
 
 5.2 Registers
 -------------
@@ -723,10 +725,16 @@ The BIST_CONTROL level reaches the core through a two-flop synchronizer. The
 core starts BIST at a rising edge of the synchronized level, if BIST may start
 (section 7) and the level has been seen low since the core's reset ended. A
 start that is refused leaves the level high, so the TAP must write 0 and then
-1 to try again. BIST_STATUS reaches ``tck`` through two-flop synchronizers and
-may lag the core by up to three ``tck`` edges. ``tdo`` is 0 outside the
-Shift-IR and Shift-DR states. The TAP is not on a scan
-chain.
+1 to try again. BIST_STATUS reaches ``tck`` through two-flop synchronizers, so
+the rising edge of ``tck`` that ends Capture-DR loads the levels that the core
+held at the rising edge two before it. ``tdo`` is 0 outside the Shift-IR and
+Shift-DR states. The TAP is not on a scan chain.
+
+A BIST run that starts with no APB memory access in progress lasts exactly
+25,681 ``clk`` cycles, whether the APB or the TAP started it. The start takes
+effect at a rising edge of ``clk``, at which ``line_ready`` falls if a line is
+loaded. BIST_RUNNING falls and BIST_DONE rises at the 25,681st rising edge
+after it, in STATUS and in BIST_STATUS alike.
 
 
 7 Concurrent Requests
@@ -864,6 +872,9 @@ and must treat the transfer as unknown. After ``presetn`` rises, the bridge
 starts no request until it has seen the core's busy level and acknowledge both
 low. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises
 is held with ``apb_pready`` low until then, and completes normally.
+``presetn`` may be shorter than one ``pclk`` period, so that no rising edge of
+``pclk`` samples it low. Such a pulse has the same effect, and a transfer whose
+setup phase ends at the first rising edge after it is held in the same way.
 
 8.3 JTAG Reset
 --------------

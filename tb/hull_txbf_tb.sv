@@ -177,6 +177,12 @@ module hull_txbf_tb;
   always @(posedge pclk)
     pclk_cycle <= pclk_cycle + 1;
 
+  // Time of the latest rising clk edge, read at the falling edge
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
   // Edges since rst_n rose, as the two-flop release of the core reset sees them
   int release_edges = 0;
 
@@ -444,6 +450,21 @@ module hull_txbf_tb;
       check(apb_pready === 1'b0 && apb_pslverr === 1'b0 && apb_prdata === '0,
             "apb_pready, apb_pslverr or apb_prdata not 0 while presetn is low");
 
+  // apb_prdata changes only as apb_pready rises, or when presetn clears it. A presetn pulse may fall
+  // between two sampling points, so its falling edge is remembered.
+  logic [31:0] prdata_prev  = '0;
+  bit          presetn_fell = 1'b0;
+
+  always @(negedge presetn)
+    presetn_fell = 1'b1;
+
+  always @(negedge pclk) begin
+    if (monitor_on && presetn && !presetn_fell && apb_prdata !== prdata_prev && apb_pready !== 1'b1)
+      fail($sformatf("apb_prdata changed from 0x%08h to 0x%08h with apb_pready low", prdata_prev, apb_prdata));
+    prdata_prev  = apb_prdata;
+    presetn_fell = !presetn;
+  end
+
   bit          apb_request         = 1'b0;
   bit          apb_request_write   = 1'b0;
   logic [15:0] apb_request_address = '0;
@@ -506,9 +527,10 @@ module hull_txbf_tb;
       #(APB_DRIVE);
       apb_penable = 1'b1;
 
+      // presetn ends the transfer at once, also a pulse shorter than a pclk period
       waited = 0;
       forever begin
-        @(negedge pclk);
+        @(negedge pclk or negedge presetn);
         if (!presetn) begin
           apb_reply_aborted = 1'b1;
           break;
@@ -821,6 +843,8 @@ module hull_txbf_tb;
   longint      fall_check_edge     = -1;
   logic        line_ready_seen     = 1'b0;
   longint      ready_rise_edge     = -1;
+  longint      ready_fall_edge     = -1;
+  realtime     ready_fall_time     = -1.0;
   longint      last_code_edge      = -1;
   localparam int RELOAD_MAX_CYCLES = 20;
   int          reload_min          = 1 << 30;
@@ -1058,6 +1082,10 @@ module hull_txbf_tb;
           reload_max = int'(c - last_code_edge);
         last_code_edge = -1;
       end
+    end
+    if (line_ready === 1'b0 && line_ready_seen === 1'b1) begin
+      ready_fall_edge = c;
+      ready_fall_time = clk_rise_time;
     end
     line_ready_seen = line_ready;
 
@@ -1305,6 +1333,18 @@ module hull_txbf_tb;
       else
         tap_state <= tap_next(tap_state, tms);
     end
+
+  // Capture-DR loads BIST_STATUS as the synchronizer took it two rising edges before the capture edge
+  realtime tck_rise [3]          = '{-1.0, -1.0, -1.0};
+  realtime capture_sample_time   = -1.0;
+
+  always @(posedge tck) begin
+    tck_rise[2] = tck_rise[1];
+    tck_rise[1] = tck_rise[0];
+    tck_rise[0] = $realtime;
+    if (trst_n && tap_state == CAPTURE_DR)
+      capture_sample_time = tck_rise[2];
+  end
 
   bit   tap_request     = 1'b0;
   logic tap_request_tms = 1'b1;
@@ -1858,6 +1898,37 @@ module hull_txbf_tb;
     end
   endtask
 
+  // presetn low for 4 ns, from 3 ns after the rising pclk edge that ends the given cycle after the setup
+  // phase of a line-table read, so that no rising edge samples it. An ID read follows with its setup phase
+  // ending at the next rising edge.
+  task automatic short_apb_reset(input int cycles_after_setup, input logic [15:0] address, input string what);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          id;
+
+    repeat (8)
+      @(posedge pclk);
+    id = apb_transfer_id;
+    fork
+      apb_transfer(1'b0, address, '0, rdata, error, aborted);
+      begin
+        wait (apb_transfer_id != id);
+        repeat (cycles_after_setup + 1)
+          @(posedge pclk);
+        #3.0;
+        presetn = 1'b0;
+        #4.0;
+        presetn = 1'b1;
+      end
+    join
+    check(aborted, $sformatf("%s: read completed although presetn fell while it waited", what));
+
+    #1.5;
+    apb_idle_at = $realtime;
+    apb_expect(ADDRESS_ID, ID_VALUE, '1, $sformatf("%s: ID read set up as presetn rose", what));
+  endtask
+
   task automatic run_apb_reset();
     longint      command_edge;
     int          shot;
@@ -1960,6 +2031,12 @@ module hull_txbf_tb;
     check_line(line);
     wait_line_ready(READY_TIMEOUT, "apb_reset: reload");
     fire_and_check(line, shot_length(shot), "apb_reset: shot after the APB resets");
+
+    // presetn shorter than a pclk period while the core works on a cut read
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      short_apb_reset(i, table_address(i, 2, spare, 1), $sformatf("apb_reset: short presetn %0d", i));
+    check_line(spare);
   endtask
 
   // ==========================================================================
@@ -2336,6 +2413,56 @@ module hull_txbf_tb;
   endtask
 
   // ==========================================================================
+  // BIST run length
+  // ==========================================================================
+  // BIST ends BIST_CYCLES rising clk edges after the edge at which its start took effect, which is the edge
+  // at which line_ready fell when a line was loaded. A capture judged within half a nanosecond of the end
+  // is left unjudged.
+  localparam int BIST_CYCLES = 25681;
+
+  task automatic capture_bist_levels(input realtime end_time, input string what, output realtime sample_time);
+    logic [63:0] data_out;
+    tap_shift_dr(2, '0, data_out);
+    sample_time = capture_sample_time;
+    if (sample_time < end_time - 0.5)
+      check_value($sformatf("%s: BIST_STATUS {done, running} sampled %0.1f ns before the end of BIST",
+                            what, end_time - sample_time), data_out[1:0], 2'b01);
+    else if (sample_time > end_time + 0.5)
+      check_value($sformatf("%s: BIST_STATUS {done, running} sampled %0.1f ns after the end of BIST",
+                            what, sample_time - end_time), data_out[1:0], 2'b10);
+  endtask
+
+  // Captures well before the end, at the last rising tck edge before it, and after it
+  task automatic check_bist_length(input longint start_edge, input realtime start_time, input string what);
+    realtime period;
+    realtime end_time;
+    realtime probe;
+    realtime sample;
+    realtime sample_before;
+
+    tap_instruction(IR_BIST_STATUS);
+    while (cycle < start_edge + BIST_CYCLES - 1000)
+      @(negedge clk);
+
+    // Period as simulated, since each half period is rounded to the time precision
+    period   = (clk_rise_time - start_time) / real'(cycle - start_edge);
+    end_time = start_time + period * BIST_CYCLES;
+    capture_bist_levels(end_time, what, sample);
+
+    @(posedge tck);
+    probe = $realtime + TCK_PERIOD * $floor((end_time - 0.5 - $realtime) / TCK_PERIOD);
+    while ($realtime + TCK_PERIOD < probe - 0.1)
+      @(posedge tck);
+    capture_bist_levels(end_time, what, sample);
+    check(sample > probe - 0.1 && sample < probe + 0.1,
+          $sformatf("%s: the capture before the end of BIST sampled at %0.3f ns, not at %0.3f ns", what, sample, probe));
+    sample_before = sample;
+    capture_bist_levels(end_time, what, sample);
+    note($sformatf("%s: BIST_STATUS sampled %0.2f cycles before and %0.2f cycles after the end of BIST",
+                   what, (end_time - sample_before) / period, (sample - end_time) / period));
+  endtask
+
+  // ==========================================================================
   // Run: bist_apb
   // ==========================================================================
   task automatic wait_bist_done_apb(input string what);
@@ -2364,6 +2491,9 @@ module hull_txbf_tb;
     bit                          accepted;
     logic [31:0]                 status;
     logic [BIST_STATUS_BITS-1:0] bist_status;
+    realtime                     start_request;
+    longint                      start_edge;
+    realtime                     start_time;
 
     load_case("extremes");
     shot  = busy_shot(-1);
@@ -2397,10 +2527,15 @@ module hull_txbf_tb;
     wait_line_ready(READY_TIMEOUT, "bist_apb: reload");
 
     // Start when idle
+    check(line_ready === 1'b1, "bist_apb: no line loaded before the BIST start");
+    start_request = $realtime;
     apb_write(ADDRESS_BIST_CONTROL, 32'h1);
     repeat (4)
       @(negedge clk);
     check(line_ready === 1'b0, "bist_apb: line_ready high after BIST start");
+    check(ready_fall_time > start_request, "bist_apb: line_ready did not fall at the BIST start");
+    start_edge = ready_fall_edge;
+    start_time = ready_fall_time;
     read_status(status);
     check(status[STATUS_BIST_RUNNING] == 1'b1, $sformatf("bist_apb: STATUS 0x%08h shows BIST not running", status));
     apb_expect(ADDRESS_CONTROL, 32'h0, 32'h1, "bist_apb: TABLES_VALID cleared by BIST start");
@@ -2428,6 +2563,7 @@ module hull_txbf_tb;
     apb_write(ADDRESS_CONTROL, 32'h1);
     apb_expect(ADDRESS_CONTROL, 32'h1, '1, "bist_apb: CONTROL written during BIST");
 
+    check_bist_length(start_edge, start_time, "bist_apb");
     wait_bist_done_apb("bist_apb");
     apb_expect(ADDRESS_BIST_RESULT, 32'h0, 32'hF_FFFF, "bist_apb: BIST_RESULT");
     apb_expect(ADDRESS_CONTROL, 32'h0, 32'h1, "bist_apb: TABLES_VALID cleared again when BIST ends");
@@ -2478,6 +2614,7 @@ module hull_txbf_tb;
     logic [BIST_STATUS_BITS-1:0] bist_status;
     logic [63:0]                 data_out;
     bit                          started;
+    realtime                     start_request;
 
     load_case("extremes");
     shot = busy_shot(-1);
@@ -2512,6 +2649,8 @@ module hull_txbf_tb;
     check(status[STATUS_BIST_RUNNING] == 1'b0, "bist_tap: BIST started without a new edge of the TAP level");
 
     // trst_n clears the level, so the next 1 is an edge
+    check(line_ready === 1'b1, "bist_tap: no line loaded before the BIST start");
+    start_request = $realtime;
     @(negedge tck);
     trst_n = 1'b0;
     repeat (2)
@@ -2529,8 +2668,10 @@ module hull_txbf_tb;
     end
     check(started, "bist_tap: BIST did not start on a TAP level edge with the sequencer idle");
     check(line_ready === 1'b0, "bist_tap: line_ready high during BIST");
+    check(ready_fall_time > start_request, "bist_tap: line_ready did not fall at the BIST start");
     apb_read_refused(table_address(0, 0, line, 0), "bist_tap: line-table read during BIST");
 
+    check_bist_length(ready_fall_edge, ready_fall_time, "bist_tap");
     wait_bist_done_tap("bist_tap");
     apb_expect(ADDRESS_BIST_RESULT, 32'h0, 32'hF_FFFF, "bist_tap: BIST_RESULT");
     read_status(status);
