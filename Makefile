@@ -19,6 +19,7 @@ PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txbf_part/config.mk
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hull_txbf/config.mk
 
 PART_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/base
+TOP_RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/base
 
 # The top reads the partition's views from this stage
 PART_ABSTRACT_SOURCE ?= 6_final
