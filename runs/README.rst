@@ -66,6 +66,36 @@ by cells and macros.
      - 1,832
      - not run
      - 59% placed, 66% tree
+   * - `Larger outline, band logic held <part_band_hold.rst>`_
+     - part-5
+     - txbf_part
+     - global route, stopped
+     - -2.132 placed, -0.866 tree
+     - -2,697 placed
+     - +0.06 (tree)
+     - not finished
+     - not run
+     - 2.22 mm2 core
+   * - `Elements in the waveform bands <part_band_elements.rst>`_
+     - part-6
+     - txbf_part
+     - clock tree, stopped
+     - -3.200 tree repair
+     - --
+     - --
+     - --
+     - not run
+     - --
+   * - `Band logic spread by order <part_band_spread.rst>`_
+     - part-7
+     - txbf_part
+     - global route, stopped
+     - -8.289 placed, -1.502 tree
+     - -3,480 placed, -1,510 tree
+     - +0.086 (tree)
+     - not finished
+     - not run
+     - 47.5% placed, 52.4% tree
    * - `Abstract from placement <top_abstract.rst>`_
      - top-1
      - hull_txbf
@@ -96,6 +126,16 @@ by cells and macros.
      - --
      - not run
      - 85%
+   * - `Larger partitions <top_outline.rst>`_
+     - top-4
+     - hull_txbf
+     - global placement, failed
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - --
 
 2 Pictures
 ==========
@@ -105,16 +145,17 @@ The pictures are drawn by ``make part_image`` and ``make top_image``
 keep-outs grey, supply straps light grey (TopMetal1) and pink (TopMetal2), taps
 green and signal pins red.
 
-The partition of run part-4 after clock tree synthesis:
+The partition of run part-7 after clock tree synthesis:
 
 .. image:: txbf_part_layout.png
 
-The same with the global router's overflowing cells in red (``make
-part_route_probe``), darker for more overflow:
+The global router's overflowing cells of run part-4 in red (``make
+part_route_probe``), darker for more overflow. The route probes of runs
+part-5 to part-7 did not finish, so no newer map exists:
 
 .. image:: txbf_part_congestion.png
 
-The top of run top-3 after placement:
+The top of run top-3 (1,500 um partitions) after placement:
 
 .. image:: hull_txbf_layout.png
 
@@ -123,5 +164,6 @@ The top of run top-3 after placement:
 
 Detailed routing, antenna repair, fill, GDS, DRC, LVS, extraction, IR drop and
 ``signoff`` were not run in any of these runs. The top was not taken past
-placement. The partition's views for the top are estimates, written from its
-clock-tree stage before routing.
+placement, and on the 1,700 um partitions not past global placement. The
+partition's views for the top are estimates, written from its clock-tree
+stage before routing.

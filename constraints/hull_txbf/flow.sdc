@@ -82,16 +82,20 @@ set_output_delay {*}$jtag_clock -min 0.0  [get_ports tdo]
 # ----------------------------------------------------------------------------
 # Scan and test controls (clk)
 # ----------------------------------------------------------------------------
-# The tester holds test_mode and scan_en still, but here they are timed
-# against clk, so that the flow builds and repairs the scan enable and reset
-# bypass trees and the shift paths. 1.0 ns at the pins leaves the top 3.4 ns
-# of its 4.4 ns share to reach the farthest partition.
+# The tester holds scan_en still, but here it is timed against clk, so that
+# the flow builds and repairs the scan enable tree and the shift paths.
+# 1.0 ns at the pins leaves the top 3.4 ns of its 4.4 ns share to reach the
+# farthest partition.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 
 set_input_delay  {*}$core_clock -max 1.0 $test_inputs
 set_input_delay  {*}$core_clock -min 0.0 $test_inputs
 set_output_delay {*}$core_clock -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+
+# test_mode is a static mode pin: every sign-off mode holds it constant by
+# case analysis, so no path from it is ever launched
+set_false_path -from [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -62,15 +62,19 @@ set_output_delay {*}$core_clock -min 0.0 $bus_outputs
 # ----------------------------------------------------------------------------
 # Scan and test controls (clk)
 # ----------------------------------------------------------------------------
-# The tester holds test_mode and scan_en still, but here they are timed
-# against clk with the bus split, so that the flow builds and repairs the
-# scan enable and reset bypass trees and the shift paths.
+# The tester holds scan_en still, but here it is timed against clk with the
+# bus split, so that the flow builds and repairs the scan enable tree and the
+# shift paths.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 
 set_input_delay  {*}$core_clock -max 4.4 $test_inputs
 set_input_delay  {*}$core_clock -min 0.0 $test_inputs
 set_output_delay {*}$core_clock -max 4.4 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+
+# test_mode is a static mode pin: every sign-off mode holds it constant by
+# case analysis, so no path from it is ever launched
+set_false_path -from [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Reset

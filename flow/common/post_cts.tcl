@@ -13,3 +13,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Tree and repair buffers join the supplies
+source $::env(TXBF_FLOW)/common/supplies.tcl

@@ -271,3 +271,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 close $order_file
 puts "Scan stitch: $chains chains, $lockups lockup latches, report in $::env(REPORTS_DIR)/scan_chains.rpt"
+
+# Lockup latches and their ties join the supplies
+source $::env(TXBF_FLOW)/common/supplies.tcl

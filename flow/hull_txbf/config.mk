@@ -47,11 +47,11 @@ export REMOVE_ABC_BUFFERS = 1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Four partitions of 1,500 um in a row with 30 um channels, the top's own
-# logic (350 um) to the west, a north band of about 80 um for the broadcast
+# Four partitions of 1,700 um in a row with 30 um channels, the top's own
+# logic (350 um) to the west, a north band of about 87 um for the broadcast
 # buses and the clock trunk, and a south band for the pulser stage.
-export DIE_AREA  = 0 0 6500.16 1300.32
-export CORE_AREA = 4.80 3.78 6495.36 1296.54
+export DIE_AREA  = 0 0 7300.80 1440.18
+export CORE_AREA = 4.80 3.78 7296.00 1436.40
 
 export MAKE_TRACKS        = $(TXBF_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL      = $(TXBF_FLOW)/common/fastroute.tcl
@@ -76,6 +76,7 @@ export TXBF_SCAN_EXCLUDE  = u_tap/*
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(TXBF_FLOW)/common/supplies.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -85,3 +86,13 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TXBF_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.06
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The floorplan applies the global-route settings before the partitions are
+# placed, so they are applied again before routing to close the partitions.
+export PRE_GLOBAL_ROUTE_TCL   = $(TXBF_FLOW)/common/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
+export POST_DETAIL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
+export POST_FILLCELL_TCL      = $(TXBF_FLOW)/common/supplies.tcl

@@ -45,10 +45,11 @@ export REMOVE_ABC_BUFFERS = 1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 1,500 x 1,180 um: five SRAMs of 93,181 um2 and about 450,000 um2 of cells
-# after the tree and repair, at 52% of the core.
-export DIE_AREA  = 0 0 1500.00 1179.36
-export CORE_AREA = 4.80 3.78 1495.20 1175.58
+# 1,700 x 1,320 um: five SRAMs of 93,181 um2 and about 690,000 um2 of cells
+# after the tree and repair, at 52% of the 2.22 mm2 core. The width is a
+# whole number of sites and the height of rows.
+export DIE_AREA  = 0 0 1700.16 1319.22
+export CORE_AREA = 4.80 3.78 1695.36 1315.44
 
 export MAKE_TRACKS        = $(TXBF_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL      = $(TXBF_FLOW)/common/fastroute.tcl
@@ -64,8 +65,11 @@ export TXBF_SCAN_FIRST    = 0
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+# Each macro's own logic is held in its band during global placement
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(TXBF_FLOW)/txbf_part/bands.tcl
+export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/txbf_part/band_release.tcl
+export POST_RESIZE_TCL       = $(TXBF_FLOW)/common/supplies.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -76,3 +80,13 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TXBF_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.06
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The floorplan applies the global-route settings before the macros are
+# placed, so they are applied again before routing to close the macros.
+export PRE_GLOBAL_ROUTE_TCL   = $(TXBF_FLOW)/common/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
+export POST_DETAIL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
+export POST_FILLCELL_TCL      = $(TXBF_FLOW)/common/supplies.tcl

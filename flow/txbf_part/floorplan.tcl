@@ -45,14 +45,14 @@ if {[llength $line_tables] != 3 || [llength $wave_copies] != 2} {
 set column [concat [lsort -dictionary $line_tables] [lsort -dictionary $wave_copies]]
 
 # Each macro has a logic band of its own below its pin edge. A line-table
-# band holds the SRAM wrapper and collar (about 300 flops). A waveform band
-# also holds the three word buffers of each of its four elements (768 flops
-# more), so it is more than twice as tall. The band below the last macro
-# runs down to the core edge. Slots are whole rows, so the macro edges and
-# the row cuts coincide.
+# band holds the SRAM wrapper and collar (about 30,000 um2 of cells). A
+# waveform band also holds the port and the three word buffers of each of
+# its four elements (about 89,000 um2), so it is about twice as tall. The
+# band below the last macro runs down to the core edge (about 213 um).
+# Slots are whole rows, so the macro edges and the row cuts coincide.
 set macro_master  [[ord::get_db] findMaster $sram_master]
 set macro_height  [expr {[$macro_master getHeight] / double($dbu)}]
-set band_heights  {75.0 75.0 75.0 170.0}
+set band_heights  {100.0 100.0 100.0 205.0}
 set top_rows      [expr {int(floor(($core_y1 - $core_y0 - $macro_height) / $row_height))}]
 set macro_x       $core_x0
 set macro_y       [expr {$core_y0 + $top_rows * $row_height}]
