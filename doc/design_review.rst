@@ -75,8 +75,12 @@ planned come with the flow and sign-off.
        registers.
      - serious
      - Partition of about 1,500 x 1,180 um with a comb floorplan in which every
-       macro faces its own logic band.
-     - placed and globally routed partition with its congestion map (planned)
+       macro faces its own logic band. The cells measured after the clock tree
+       needed 2.22 mm2 at 52%, so the outline became 1,700 x 1,320 um with
+       bands sized by their content.
+     - placed and globally routed partition with its congestion map. Runs
+       part-2 and part-4 overflowed (2,940 and 1,832), and the global routes
+       of part-5 to part-7 did not finish. Open.
    * - R8
      - At the platform's strap density the top's own logic alone exceeds the
        top's share of the IR limit.
@@ -141,7 +145,9 @@ planned come with the flow and sign-off.
      - minor
      - Every register that feeds the SRAM wrappers takes a reset with
        synchronized assertion.
-     - bench ``+test=core_reset``, ``+test=short_reset``
+     - bench ``+test=core_reset``, ``+test=short_reset``. A zero-delay
+       simulation cannot show the race itself, so these runs show only that
+       words not being written read back intact.
    * - S4
      - After an APB reset alone, an acknowledge left from the old transfer
        could complete a new one.

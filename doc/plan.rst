@@ -522,34 +522,35 @@ below.
      - Size (um)
      - Contents
    * - partition
-     - about 1,500 x 1,180
+     - about 1,700 x 1,320
      - five SRAMs and the partition's cells, 52% utilization
    * - top logic
-     - about 350 x 1,180
+     - about 350 x 1,320
      - APB bridge, registers, sequencer, BIST controller, TAP, synchronizers
    * - north band
-     - about 6,120 x 80
+     - about 6,920 x 87
      - broadcast buses, their repeaters, the clock trunk
    * - south band
-     - about 6,120 x 25
+     - about 6,920 x 25
      - output stage
    * - channel
      - 30 wide
      - readback chain and repeaters
    * - die
-     - about 6,500 x 1,330
-     - aspect ratio 4.9 : 1
+     - about 7,300 x 1,440
+     - aspect ratio 5.1 : 1
 
 The main sizes follow from the contents.
 
-* Partition area. Five macros take 465,903 um2. The cells take about
-  450,000 um2 including the clock tree and repair buffers (section 11). At 52%
-  utilization, with the macros counted as placed area, this needs 1.76 mm2,
-  which is 1,500 x 1,180 um. A width of 1,400 um would give 55%.
+* Partition area. Five macros take 465,903 um2. The cells measured after the
+  clock tree and repair take about 695,000 um2 (run part-7 in ``runs/``), far
+  above the first estimate of 450,000 um2. At 52% utilization, with the macros
+  counted as placed area, this needs a core of 2.22 mm2, which is
+  1,700 x 1,320 um.
 * Partition height. The comb of section 8.2 stacks five macro rows of
-  118.78 um, each over its own logic band of about 100 um, which is 1,094 um.
-  The remaining 86 um at the south edge hold the loop engines and the output
-  registers.
+  118.78 um (594 um) over bands of 100, 100 and 100 um below the line tables
+  and 205 and 213 um below the waveform copies (718 um), which fill the
+  1,312 um core.
 * Top logic width. About 216,000 um2 of cells at 52% over the partition height
   need 350 um.
 * North band height. The partition ports on the north edge give about 95 nets
@@ -562,9 +563,9 @@ The main sizes follow from the contents.
 * South band height. The output stage is a gate per code bit (96) plus the
   strobe's buffers, which fit in six rows of 3.78 um.
 * Die width. 350 um of top logic, four partitions, and four channels of 30 um
-  give 6,470 um, and the core margin makes it 6,500 um.
-* Die height. 1,180 + 80 + 25 um gives 1,285 um, and the margins for the
-  pins and the supply taps make it 1,330 um.
+  give 7,270 um, and the core margin makes it 7,300 um.
+* Die height. 1,320 + 87 + 25 um gives 1,432 um, and the margins for the
+  pins and the supply taps make it 1,440 um.
 
 Channels are at most 30 um wide, which the requirements set as a limit.
 Utilization, channel widths, keep-outs, pin sides and macro orientation are
@@ -578,7 +579,7 @@ against the west edge, unrotated (R0), with their pins on the south edge facing
 a logic band of their own below each macro. No two macros share a channel. A
 band holds that macro's read registers, collar and write path, and the two
 waveform bands also hold the word buffers and sample selection of their four
-elements. The east column, about 650 um wide, holds the configuration port,
+elements. The east column, about 900 um wide, holds the configuration port,
 the line loader, element control, interpolators and multipliers. The loop
 engines and the output stage run along the south edge in element order, below
 the code pins.
@@ -696,9 +697,9 @@ where the pulser outputs and the loop engines crowd. At the slow corner of
 A strap fed at one end and loaded evenly along its length drops I R / 2 at the
 far end. Spread evenly over the partition's width, about 30 mW per partition
 (section 11) is 27.8 mA per rail. TopMetal1 has about 18 mOhm per square, and
-the straps run 1,180 um to the south edge. The drop of the TopMetal1 straps is
-then about 0.2 mV divided by their density per rail. At the platform's default
-of 2.2 um every 75.6 um (2.9%) it would take 6.8 mV, four fifths of the
+the straps run 1,320 um to the south edge. The drop of the TopMetal1 straps is
+then about 0.22 mV divided by their density per rail. At the platform's default
+of 2.2 um every 75.6 um (2.9%) it would take 7.6 mV, four fifths of the
 partition's share, before the vias, the Metal5 straps and the uneven current
 of the south rows. The partition therefore uses TopMetal1 straps of about 10%
 density per rail, which brings their part to about 2 mV. TopMetal1 carries no

@@ -11,7 +11,8 @@ session by ``make part_timing`` or ``make top_timing``. Placed slack uses ideal
 clocks and placement parasitics. Hold is shown for the stage where it was last
 repaired or, before the tree, as seen with ideal clocks. Overflow is the total
 of the global router's congestion report. Area is the share of the core taken
-by cells and macros.
+by cells and macros. Runs part-1 to part-4 and top-1 to top-3 used the flow of
+commit 956b165, and runs part-5 to part-7 and top-4 that of commit 6be59a1.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,25 @@ by cells and macros.
      - --
      - not run
      - --
+
+The runs of ``signoff`` on the top's function checks are listed below. Run
+fn-1 used the bench of commit 53814cf and run fn-2 that of commit b0cb59f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Id
+     - Checks
+     - Result
+   * - `Bench and mutants <top_function.rst>`_
+     - fn-1
+     - coverage, mutants
+     - coverage 96.0% of lines and 93.1% of branches, mutants 25 of 30 (fail)
+   * - `Bench and mutants <top_function.rst>`_
+     - fn-2
+     - bench, mutants
+     - bench 11 of 11 runs, mutants 26 of 30 and 19 of 20 (pass)
 
 2 Pictures
 ==========
