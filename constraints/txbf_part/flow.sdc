@@ -73,8 +73,11 @@ set_output_delay {*}$core_clock -max 4.4 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
 # test_mode is a static mode pin: every sign-off mode holds it constant by
-# case analysis, so no path from it is ever launched
-set_false_path -from [get_ports test_mode]
+# case analysis, so no path from it is ever launched. Only the flow, which
+# leaves it free, needs the exception.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports test_mode]
+}
 
 # ----------------------------------------------------------------------------
 # Reset
