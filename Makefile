@@ -175,12 +175,16 @@ define draw_layout
 	done
 endef
 
-# Global route that tolerates overflow, for the congestion map
+# Global route that tolerates overflow, for the congestion map. The router
+# writes its report only when some overflow is left, so an old one is removed
+# first.
 .PHONY: part_route_probe top_route_probe
 part_route_probe: part_cts
+	rm -f $(WORK_HOME)/reports/$(PLATFORM)/txbf_part/base/congestion_probe.rpt
 	$(PART) run RUN_SCRIPT=$(CURDIR)/scripts/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
 
 top_route_probe: top_cts
+	rm -f $(WORK_HOME)/reports/$(PLATFORM)/hull_txbf/base/congestion_probe.rpt
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
 
 .PHONY: part_image top_image

@@ -547,10 +547,11 @@ The main sizes follow from the contents.
   above the first estimate of 450,000 um2. At 52% utilization, with the macros
   counted as placed area, this needs a core of 2.22 mm2, which is
   1,700 x 1,320 um.
-* Partition height. The comb of section 8.2 stacks five macro rows of
-  118.78 um (594 um) over bands of 100, 100 and 100 um below the line tables
-  and 205 and 213 um below the waveform copies (718 um), which fill the
-  1,312 um core.
+* Partition height. The west column of section 8.2 stacks three macros of
+  118.78 um with a shared band of 121 um, and the waveform copies take one
+  more macro height at the south edge. This leaves 700 um of open core between
+  table 2 and the waveform copies on the west side and 1,070 um on the east
+  side, which the element logic needs at 52%.
 * Top logic width. About 216,000 um2 of cells at 52% over the partition height
   need 350 um.
 * North band height. The partition ports on the north edge give about 95 nets
@@ -574,20 +575,66 @@ checked on the placed design by a script in CI.
 8.2 Partition
 -------------
 
-The first partition floorplan is a comb. The five SRAMs stand in one column
-against the west edge, unrotated (R0), with their pins on the south edge facing
-a logic band of their own below each macro. No two macros share a channel. A
-band holds that macro's read registers, collar and write path, and the two
-waveform bands also hold the word buffers and sample selection of their four
-elements. The east column, about 900 um wide, holds the configuration port,
-the line loader, element control, interpolators and multipliers. The loop
-engines and the output stage run along the south edge in element order, below
-the code pins.
+The partition keeps every macro pin edge facing either a band of its own
+kind or the open core, so that no net between logic groups has to cross a
+macro. The placement of the five SRAMs is listed below (x and y of the lower
+left corner in um, for the 1,700.16 x 1,319.22 um outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 38
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+     - Pin edge faces
+   * - line table 0
+     - 44.64
+     - 1,194.48
+     - R0
+     - shared band (south)
+   * - line table 1
+     - 44.64
+     - 952.56
+     - MX
+     - shared band (north)
+   * - line table 2
+     - 44.64
+     - 824.04
+     - R0
+     - open core (south)
+   * - waveform copy 0
+     - 4.80
+     - 3.78
+     - MX
+     - open core (north)
+   * - waveform copy 1
+     - 910.56
+     - 3.78
+     - MX
+     - open core (north)
+
+Line tables 0 and 1 face each other across a shared band of 32 rows, which
+holds their wrappers and collars. Table 2 backs onto table 1. The waveform
+copies lie along the south edge under the elements that read them, and the
+121 um gap between them holds the code pins. A 40 um channel runs between the
+line-table column and the west core edge. It carries the vertical wires from
+the shared band past tables 1 and 2 (line write data, BIST address and the
+loaded delays, about 160 nets), which would otherwise detour 700 um to the
+east.
+
+Every macro has a hard keep-out of two rows in front of its pin edge, one row
+behind it and 10 um at both ends, and a soft band of 10 um in front of the
+keep-out for the pin escapes. The global router sees Metal2 to Metal4 closed
+over the macros, so only Metal5 crosses them.
 
 The macros are never turned by 90 degrees, because their Metal4 supply pins
-must be crossed by the horizontal Metal5 straps. The comb is a starting point.
-It is judged at global route of one placed partition, with the congestion map,
-before the outline joins the limits.
+must be crossed by the horizontal Metal5 straps. R0 and MX both keep them
+upright. Earlier floorplans (a comb of five macros in one column, each with a
+band of its own) left 1,832 to 2,831 overflows at global route, because the
+logic of one band reached into the next across a macro (runs part-4 and
+part-8 in ``runs/``).
 
 8.3 Pin Sides
 -------------
@@ -623,7 +670,7 @@ The pin sides of both levels are listed below.
      - west
    * - partition
      - ``pulse_code``
-     - south
+     - south, in element order in the gap between the waveform copies
 
 
 9 Clocking

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 CI_DIR     = build/ci
-CI_ONLY   ?= lock,design,bench,mutants
+CI_ONLY   ?= lock,design,bench,mutants,coverage
 CI_PART_DB = $(PART_RESULTS)/3_place.odb
 CI_TOP_V   = $(TOP_RESULTS)/1_2_yosys.v
 

@@ -12,7 +12,8 @@ clocks and placement parasitics. Hold is shown for the stage where it was last
 repaired or, before the tree, as seen with ideal clocks. Overflow is the total
 of the global router's congestion report. Area is the share of the core taken
 by cells and macros. Runs part-1 to part-4 and top-1 to top-3 used the flow of
-commit 956b165, and runs part-5 to part-7 and top-4 that of commit 6be59a1.
+commit 956b165, runs part-5 to part-7 and top-4 that of commit 6be59a1, and
+runs part-8 to part-10 that of the commit that adds their records.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +98,36 @@ commit 956b165, and runs part-5 to part-7 and top-4 that of commit 6be59a1.
      - not finished
      - not run
      - 47.5% placed, 52.4% tree
+   * - `Comb on the larger outline <part_comb_free.rst>`_
+     - part-8
+     - txbf_part
+     - global route probe
+     - +0.157 placed, +0.073 tree
+     - 0 tree
+     - +0.057 (tree, fast)
+     - 2,831
+     - not run
+     - 50% tree
+   * - `Line tables in a column, waveform copies south <part_edges.rst>`_
+     - part-9
+     - txbf_part
+     - global route probe
+     - +0.062 tree
+     - 0 tree
+     - +0.053 (tree, fast)
+     - 128
+     - not run
+     - 50% tree
+   * - `West channel, zero overflow <part_west_channel.rst>`_
+     - part-10
+     - txbf_part
+     - global route probe
+     - +0.413 placed, +0.084 tree
+     - 0 tree
+     - +0.059 (tree, fast)
+     - 0
+     - not run
+     - 50% tree
    * - `Abstract from placement <top_abstract.rst>`_
      - top-1
      - hull_txbf
@@ -165,15 +196,12 @@ The pictures are drawn by ``make part_image`` and ``make top_image``
 keep-outs grey, supply straps light grey (TopMetal1) and pink (TopMetal2), taps
 green and signal pins red.
 
-The partition of run part-7 after clock tree synthesis:
+The partition of run part-10 after clock tree synthesis:
 
 .. image:: txbf_part_layout.png
 
-The global router's overflowing cells of run part-4 in red (``make
-part_route_probe``), darker for more overflow. The route probes of runs
-part-5 to part-7 did not finish, so no newer map exists:
-
-.. image:: txbf_part_congestion.png
+The global route of run part-10 (``make part_route_probe``) left no
+overflowing cell, so its congestion map has nothing to mark and is not kept.
 
 The top of run top-3 (1,500 um partitions) after placement:
 

@@ -134,16 +134,18 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 # The partition draws all of its current from the top's straps at its north
 # edge, so each TopMetal1 strap is fed at its north end alone. The built grid
 # has 5 um straps at a 75 um pitch per net, VSS from x = 22.8 um and VDD half
-# a pitch east of it, running up to y = 1175.8 um.
+# a pitch east of it, running up to y = 1315.7 um.
 [power]
 workload    = "test=workload"
-sources.VDD = [["TopMetal1",   60.3, 1173.0], ["TopMetal1",  135.3, 1173.0], ["TopMetal1",  210.3, 1173.0], ["TopMetal1",  285.3, 1173.0],
-               ["TopMetal1",  360.3, 1173.0], ["TopMetal1",  435.3, 1173.0], ["TopMetal1",  510.3, 1173.0], ["TopMetal1",  585.3, 1173.0],
-               ["TopMetal1",  660.3, 1173.0], ["TopMetal1",  735.3, 1173.0], ["TopMetal1",  810.3, 1173.0], ["TopMetal1",  885.3, 1173.0],
-               ["TopMetal1",  960.3, 1173.0], ["TopMetal1", 1035.3, 1173.0], ["TopMetal1", 1110.3, 1173.0], ["TopMetal1", 1185.3, 1173.0],
-               ["TopMetal1", 1260.3, 1173.0], ["TopMetal1", 1335.3, 1173.0], ["TopMetal1", 1410.3, 1173.0], ["TopMetal1", 1485.3, 1173.0]]
-sources.VSS = [["TopMetal1",   22.8, 1173.0], ["TopMetal1",   97.8, 1173.0], ["TopMetal1",  172.8, 1173.0], ["TopMetal1",  247.8, 1173.0],
-               ["TopMetal1",  322.8, 1173.0], ["TopMetal1",  397.8, 1173.0], ["TopMetal1",  472.8, 1173.0], ["TopMetal1",  547.8, 1173.0],
-               ["TopMetal1",  622.8, 1173.0], ["TopMetal1",  697.8, 1173.0], ["TopMetal1",  772.8, 1173.0], ["TopMetal1",  847.8, 1173.0],
-               ["TopMetal1",  922.8, 1173.0], ["TopMetal1",  997.8, 1173.0], ["TopMetal1", 1072.8, 1173.0], ["TopMetal1", 1147.8, 1173.0],
-               ["TopMetal1", 1222.8, 1173.0], ["TopMetal1", 1297.8, 1173.0], ["TopMetal1", 1372.8, 1173.0], ["TopMetal1", 1447.8, 1173.0]]
+sources.VDD = [["TopMetal1",    60.3, 1313.0], ["TopMetal1",   135.3, 1313.0], ["TopMetal1",   210.3, 1313.0], ["TopMetal1",   285.3, 1313.0],
+               ["TopMetal1",   360.3, 1313.0], ["TopMetal1",   435.3, 1313.0], ["TopMetal1",   510.3, 1313.0], ["TopMetal1",   585.3, 1313.0],
+               ["TopMetal1",   660.3, 1313.0], ["TopMetal1",   735.3, 1313.0], ["TopMetal1",   810.3, 1313.0], ["TopMetal1",   885.3, 1313.0],
+               ["TopMetal1",   960.3, 1313.0], ["TopMetal1",  1035.3, 1313.0], ["TopMetal1",  1110.3, 1313.0], ["TopMetal1",  1185.3, 1313.0],
+               ["TopMetal1",  1260.3, 1313.0], ["TopMetal1",  1335.3, 1313.0], ["TopMetal1",  1410.3, 1313.0], ["TopMetal1",  1485.3, 1313.0],
+               ["TopMetal1",  1560.3, 1313.0], ["TopMetal1",  1635.3, 1313.0]]
+sources.VSS = [["TopMetal1",    22.8, 1313.0], ["TopMetal1",    97.8, 1313.0], ["TopMetal1",   172.8, 1313.0], ["TopMetal1",   247.8, 1313.0],
+               ["TopMetal1",   322.8, 1313.0], ["TopMetal1",   397.8, 1313.0], ["TopMetal1",   472.8, 1313.0], ["TopMetal1",   547.8, 1313.0],
+               ["TopMetal1",   622.8, 1313.0], ["TopMetal1",   697.8, 1313.0], ["TopMetal1",   772.8, 1313.0], ["TopMetal1",   847.8, 1313.0],
+               ["TopMetal1",   922.8, 1313.0], ["TopMetal1",   997.8, 1313.0], ["TopMetal1",  1072.8, 1313.0], ["TopMetal1",  1147.8, 1313.0],
+               ["TopMetal1",  1222.8, 1313.0], ["TopMetal1",  1297.8, 1313.0], ["TopMetal1",  1372.8, 1313.0], ["TopMetal1",  1447.8, 1313.0],
+               ["TopMetal1",  1522.8, 1313.0], ["TopMetal1",  1597.8, 1313.0], ["TopMetal1",  1672.8, 1313.0]]

@@ -62,13 +62,18 @@ set_output_delay {*}$core_clock -min 0.0 $bus_outputs
 # ----------------------------------------------------------------------------
 # Scan and test controls (clk)
 # ----------------------------------------------------------------------------
-# The tester holds scan_en still, but here it is timed against clk with the
-# bus split, so that the flow builds and repairs the scan enable tree and the
-# shift paths.
+# Scan inputs and test_mode are timed against clk with the bus split, so
+# that the flow builds and repairs the shift paths, hold included.
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 
 set_input_delay  {*}$core_clock -max 4.4 $test_inputs
 set_input_delay  {*}$core_clock -min 0.0 $test_inputs
+
+# scan_en only moves in the shift mode, at the tester's 40 ns period. Here
+# it gets the whole clk period, so that repair does not size its tree for a
+# 135 MHz target that no mode has.
+set_input_delay  {*}$core_clock -max 0.0 [get_ports scan_en]
+
 set_output_delay {*}$core_clock -max 4.4 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 

@@ -65,10 +65,8 @@ export TXBF_SCAN_FIRST    = 0
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# Each macro's own logic is held in its band during global placement
 export PLACE_DENSITY         = 0.60
-export PRE_GLOBAL_PLACE_TCL  = $(TXBF_FLOW)/txbf_part/bands.tcl
-export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/txbf_part/band_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(TXBF_FLOW)/common/supplies.tcl
 
 # ------------------------------------------------------------------------------
