@@ -29,7 +29,8 @@ stage_of_5_1_grt = grt
 stage_of_6_final = final
 
 .PHONY: all signoff clean part_clean top_clean
-all: top_final
+all: part_final
+	$(MAKE) top_final
 
 # The flow does not track its hook scripts: after a change to one, clean the
 # level and build it again.
@@ -68,25 +69,32 @@ part_final:
 # One session for each corner: with several corners loaded, the fast view
 # would get the slow clock-to-output. Each view's library gets its corner's
 # name, since the timer keeps only the first of several equal names.
-part_abstract: part_$(stage_of_$(PART_ABSTRACT_SOURCE))
+define write_views
 	for corner in fast typ slow; do \
 	  $(PART) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) || exit 1; \
 	  sed -i "s/^library (txbf_part)/library (txbf_part_$$corner)/" $(PART_RESULTS)/txbf_part_$$corner.lib; \
 	done
+endef
+
+part_abstract: part_$(stage_of_$(PART_ABSTRACT_SOURCE))
+	$(write_views)
 
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 # The flow tracks the stages of each level itself. The partition's views are
-# made once if missing and again by 'make part_abstract', which the final
-# top stage always runs first.
+# written again only when the database they come from is newer, so that an
+# unchanged partition does not make the top run again.
 PART_VIEWS = $(PART_RESULTS)/txbf_part.lef \
              $(PART_RESULTS)/txbf_part_slow.lib \
              $(PART_RESULTS)/txbf_part_typ.lib \
              $(PART_RESULTS)/txbf_part_fast.lib
 
-$(PART_VIEWS) &:
-	$(MAKE) part_abstract
+$(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb:
+	$(MAKE) part_$(stage_of_$(PART_ABSTRACT_SOURCE))
+
+$(PART_VIEWS) &: $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
+	$(write_views)
 
 .PHONY: top_synth top_floorplan top_place top_cts top_grt top_route top_final
 
@@ -108,7 +116,7 @@ top_grt: $(PART_VIEWS)
 top_route: $(PART_VIEWS)
 	$(TOP) route
 
-top_final: part_abstract
+top_final: $(PART_VIEWS)
 	$(TOP) finish
 
 # ------------------------------------------------------------------------------
@@ -154,6 +162,26 @@ part_timing:
 top_timing:
 	$(call report_timing,$(TOP))
 
+# Clock insertion delay, skew and SRAM lead of one stage, each corner in a
+# session of its own
+CLOCK_STAGE ?= 4_cts
+
+define report_clocks
+	for corner in slow typ fast; do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CORNERS=$$corner \
+	    TXBF_ODB=$(WORK_HOME)/results/$(PLATFORM)/$(2)/base/$(CLOCK_STAGE).odb \
+	    TXBF_SDC=$(WORK_HOME)/results/$(PLATFORM)/$(2)/base/$(CLOCK_STAGE).sdc || exit 1; \
+	done
+endef
+
+.PHONY: part_clocks top_clocks
+part_clocks:
+	$(call report_clocks,$(PART),txbf_part)
+
+top_clocks:
+	$(call report_clocks,$(TOP),hull_txbf)
+
 # Layout picture of one stage. Where the global route left a congestion
 # report, a second picture marks its overflowing cells.
 IMAGE_STAGE ?= 3_place
@@ -197,9 +225,9 @@ top_image:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
+# Both levels, the own checks and flat timing, from the built databases
 signoff: all
-	signoff run signoff/txbf_part.toml
-	signoff run signoff/hull_txbf.toml
+	$(MAKE) signoff_all
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -208,4 +236,5 @@ clean:
 # Own checks and continuous integration
 # ------------------------------------------------------------------------------
 include mk/checks.mk
+include mk/handoff.mk
 include mk/ci.mk

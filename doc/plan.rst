@@ -696,9 +696,13 @@ logic region only.
 10.1 Grid
 ---------
 
-The partition grid has Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps, with the partition's supply pins on TopMetal1. Metal5 straps
-run over every macro's Metal4 supply pins. The top adds a TopMetal2 trunk along
+The partition grid has Metal1 rails and vertical TopMetal1 straps of 5 um at
+a pitch of 75 um per net, with the partition's supply pins on TopMetal1. The
+rails reach TopMetal1 through via stacks two cuts wide. Horizontal Metal5
+straps of 2 um every 20 um run over every macro and cross its Metal4 supply
+pins. Metal5 is not strapped over the standard cells, because pdngen did not
+finish a grid that crossed the rails' via stacks with Metal5 straps (run
+part-1), and the TopMetal1 straps set the drop. The top adds a TopMetal2 trunk along
 the north band, fed by five taps per rail on TopMetal2 at the north edge,
 TopMetal2 straps across the strip that meet the partitions' TopMetal1, and its
 own TopMetal1 straps over the top logic region. TopMetal2 carries power only.

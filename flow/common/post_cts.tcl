@@ -3,6 +3,11 @@
 # Port budgets on the built tree, then timing repair
 # ==============================================================================
 
+# SRAM clock branch, where the pins were taken off before the tree
+if {[odb::dbStringProperty_find [ord::get_db_block] txbf_sram_clock_pins] ne "NULL"} {
+  source $::env(TXBF_FLOW)/common/sram_clock_attach.tcl
+}
+
 # Port delays count from the mean clock arrival once the tree exists, so the
 # SDC is read again before repair. The flow has dropped SDC_FILE by now.
 set ::clock_tree_built 1
