@@ -74,13 +74,16 @@ planned come with the flow and sign-off.
        datapath, and a channel shared by two macros cannot hold their read
        registers.
      - serious
-     - Partition of about 1,500 x 1,180 um with a comb floorplan in which every
-       macro faces its own logic band. The cells measured after the clock tree
-       needed 2.22 mm2 at 52%, so the outline became 1,700 x 1,320 um with
-       bands sized by their content.
-     - placed and globally routed partition with its congestion map. Runs
-       part-2 and part-4 overflowed (2,940 and 1,832), and the global routes
-       of part-5 to part-7 did not finish. Open.
+     - Partition of 1,700 x 1,320 um (2.22 mm2 at 52%, from the cells
+       measured after the tree). The waveform copies, whose read registers
+       and word buffers are the bulk of the band logic, lie along the south
+       edge facing the open core. Only line tables 0 and 1 share a band, of
+       121 um, which holds their two wrappers and collars (about 30,000 um2
+       each). Table 2 faces the open core, and a 40 um west channel carries
+       the wires that pass the column.
+     - Run part-10: zero overflow at global route of the tree stage, timing
+       met at both corners after the tree. The comb of runs part-2, part-4
+       and part-8 overflowed (2,940, 1,832 and 2,831).
    * - R8
      - At the platform's strap density the top's own logic alone exceeds the
        top's share of the IR limit.
@@ -123,7 +126,10 @@ planned come with the flow and sign-off.
      - minor
      - SRAM clock lead of 0.5 to 1.0 ns, set at the clock-tree stage from the
        hold requirement and the read path.
-     - ``signoff`` timing, hold at both corners on the SRAM pins (planned)
+     - ``flow/common/sram_clock_attach.tcl`` sets the lead from timing (0.84
+       to 0.97 ns at the slow corner on the placed partition, hold buffers
+       down from 2,306 to 282). ``signoff`` hold at both corners on the SRAM
+       pins (planned)
    * - S1
      - A line command during a burst loaded new delays and weights into the
        shadows that the running burst was using.
