@@ -255,12 +255,12 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 # Power
 # ----------------------------------------------------------------------------
 # Five taps per rail on the TopMetal2 trunk along the north edge, at the
-# centres of five equal sections of the 6,500 um strip, with VDD on the
-# northern trunk strap and VSS 20 um south of it. These are estimates of the
-# plan's trunk and move to the straps of the built grid.
+# centres of five equal sections of the 7,300.8 um strip, where taps.tcl puts
+# the supply pins: VDD on the northern trunk strap (y 1,401.9 to 1,421.9 um)
+# and VSS on the strap south of it (y 1,379.9 to 1,399.9 um).
 [power]
 workload    = "test=workload"
-sources.VDD = [["TopMetal2",  650.0, 1285.0], ["TopMetal2", 1950.0, 1285.0], ["TopMetal2", 3250.0, 1285.0],
-               ["TopMetal2", 4550.0, 1285.0], ["TopMetal2", 5850.0, 1285.0]]
-sources.VSS = [["TopMetal2",  650.0, 1265.0], ["TopMetal2", 1950.0, 1265.0], ["TopMetal2", 3250.0, 1265.0],
-               ["TopMetal2", 4550.0, 1265.0], ["TopMetal2", 5850.0, 1265.0]]
+sources.VDD = [["TopMetal2",   730.1, 1411.9], ["TopMetal2",  2190.2, 1411.9], ["TopMetal2",  3650.4, 1411.9],
+               ["TopMetal2",  5110.6, 1411.9], ["TopMetal2",  6570.7, 1411.9]]
+sources.VSS = [["TopMetal2",   730.1, 1389.9], ["TopMetal2",  2190.2, 1389.9], ["TopMetal2",  3650.4, 1389.9],
+               ["TopMetal2",  5110.6, 1389.9], ["TopMetal2",  6570.7, 1389.9]]
