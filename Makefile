@@ -236,5 +236,6 @@ clean:
 # Own checks and continuous integration
 # ------------------------------------------------------------------------------
 include mk/checks.mk
+include mk/netsim.mk
 include mk/handoff.mk
 include mk/ci.mk
