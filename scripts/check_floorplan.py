@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_floorplan.py
-# Placed partition against its floorplan and scan targets
+# Placed level against its floorplan, scan and tapeout targets
 # ==============================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -24,20 +25,42 @@ except ImportError:
 # needs a channel of its own, two 40 um halos wide: stacked SRAMs of this kit
 # with 40 um channels fail global route, as the sign-off tool's notes on
 # closing (IHP at size) record. The floorplan gives each macro about 100 um.
+#
+# Spare groups are the specification's 150 um from every flop, decap at least
+# half of the decap and fill area, and the top's channels at most 30 um.
 UTILIZATION_MAX_PCT = 52.0
 PIN_CHANNEL_MIN_UM  = 80.0
 ASPECT_MAX          = 1.5
 MACRO_ORIENTATIONS  = {"R0", "MX"}
+SPARE_REACH_UM      = 150.0
+DECAP_SHARE_MIN     = 0.5
+CHANNEL_MAX_UM      = 30.0
+TOP_DESIGN          = "hull_txbf"
+PARTITION_MASTER    = "txbf_part"
 SCAN_FLOP           = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 PLAIN_FLOP          = re.compile(r"^sg13g2_dfrbpq?_\d+$")
+ANY_FLOP            = re.compile(r"^sg13g2_s?df[a-z]*_\d+$")
 LOCKUP_LATCH        = re.compile(r"^sg13g2_dllrq_\d+$")
 BUFFER              = re.compile(r"^sg13g2_buf_\d+$")
+TIE                 = re.compile(r"^sg13g2_tie(hi|lo)$")
+DECAP               = re.compile(r"^sg13g2_decap_\d+$")
+FILL                = re.compile(r"^sg13g2_fill_\d+$")
+SPARE               = re.compile(r"^spare_(\d+)_")
+
+# Checks of each level. The top's outline, own utilization and pins have
+# targets of their own, which this script does not hold.
+CHECKS = {
+    "partition": ["outline", "utilization", "macros", "orientation", "keepouts", "pins", "layers", "supplies",
+                  "scan", "spares", "decap"],
+    "top":       ["macros", "orientation", "channels", "layers", "supplies", "scan", "spares", "decap"],
+}
 
 
 class Result:
     def __init__(self):
         self.failures = {}
         self.figures = []
+        self.not_judged = {}
 
     def check(self, name, ok, message):
         if not ok:
@@ -45,6 +68,9 @@ class Result:
 
     def figure(self, text):
         self.figures.append(text)
+
+    def skip(self, name, reason):
+        self.not_judged[name] = reason
 
 
 # ------------------------------------------------------------------------------
@@ -352,8 +378,10 @@ def from_port(net, port, reached):
 
 def check_scan(block, result, config, chains_expected):
     excluded = config.get("TXBF_SCAN_EXCLUDE", "").split()
+    first = int(config.get("TXBF_SCAN_FIRST", "0"))
     scan_flops = {inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
-    plain = [inst.getName() for inst in block.getInsts() if PLAIN_FLOP.match(inst.getMaster().getName())]
+    plain = [inst.getName() for inst in block.getInsts()
+             if PLAIN_FLOP.match(inst.getMaster().getName()) and not SPARE.match(inst.getName())]
     plain = [name for name in plain if not any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in excluded)]
     result.check("scan", not plain, f"{len(plain)} flops are not scan flops, such as {', '.join(plain[:3])}")
 
@@ -364,7 +392,9 @@ def check_scan(block, result, config, chains_expected):
         result.check("scan", from_port(net, "scan_en", reached),
                      f"{name} takes its scan enable from elsewhere than scan_en")
 
-    outputs = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_out[")),
+    # A top's own chains follow the partitions' chains on the scan ports
+    outputs = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_out[")
+                      and first <= bus_index(bterm.getName()) < first + chains_expected),
                      key=lambda bterm: bus_index(bterm.getName()))
     chained = {}
     lengths = []
@@ -412,18 +442,132 @@ def check_scan(block, result, config, chains_expected):
                      f"chains of {min(lengths)} to {max(lengths)} flops are unbalanced")
 
 
+def centre_um(inst, dbu):
+    box = box_um(inst.getBBox(), dbu)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(block, result, dbu):
+    groups = {}
+    flops = []
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            groups.setdefault(int(match[1]), []).append(inst)
+        elif ANY_FLOP.match(inst.getMaster().getName()):
+            flops.append(inst)
+    result.check("spares", flops, "no flop in the design")
+    result.check("spares", groups, "no spare-cell group in the design")
+
+    # Each group: one free flop on a clock, dont_touch gates, inputs on ties
+    centres = []
+    cells = 0
+    for number, members in sorted(groups.items()):
+        cells += len(members)
+        unplaced = [inst.getName() for inst in members if not inst.isPlaced()]
+        result.check("spares", not unplaced, f"spare group {number} has unplaced cells: {', '.join(unplaced)}")
+        if unplaced:
+            continue
+        masters = [inst.getMaster().getName() for inst in members]
+        spare_flops = [inst for inst in members if ANY_FLOP.match(inst.getMaster().getName())]
+        gates = [inst for inst in members
+                 if not ANY_FLOP.match(inst.getMaster().getName()) and not TIE.match(inst.getMaster().getName())]
+        result.check("spares", len(spare_flops) == 1 and gates,
+                     f"spare group {number} holds {', '.join(sorted(masters))}, not one flop and gates")
+        for inst in members:
+            held = inst in spare_flops
+            result.check("spares", inst.isDoNotTouch() != held,
+                         f"{inst.getName()} is {'dont_touch' if held else 'not dont_touch'}")
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal() or iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                driver = driver_of(net)
+                if iterm.getMTerm().getName() == "CLK":
+                    result.check("spares", driver is not None or (net is not None and len(net.getBTerms()) > 0),
+                                 f"{inst.getName()}/CLK is on no clock")
+                    continue
+                result.check("spares", driver is not None and TIE.match(driver.getInst().getMaster().getName()),
+                             f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied")
+        points = [centre_um(inst, dbu) for inst in members]
+        centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+
+    # Distance from every flop to the centre of its nearest group
+    far = []
+    farthest = 0.0
+    for inst in flops:
+        if not inst.isPlaced():
+            far.append((float("inf"), inst.getName()))
+            continue
+        x, y = centre_um(inst, dbu)
+        distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=float("inf"))
+        farthest = max(farthest, distance)
+        if distance > SPARE_REACH_UM:
+            far.append((distance, inst.getName()))
+    far.sort(reverse=True)
+    result.figure(f"{len(groups)} spare groups of {cells} cells, farthest of {len(flops)} flops "
+                  f"{farthest:.1f} um from a group")
+    result.check("spares", not far,
+                 f"{len(far)} flops are over {SPARE_REACH_UM:.0f} um from a spare group, such as "
+                 + ", ".join(f"{name} at {distance:.1f} um" for distance, name in far[:3]))
+
+
+def check_decap(block, result, dbu):
+    decap = fill = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / (dbu * dbu)
+        if DECAP.match(master.getName()):
+            decap += area
+        elif FILL.match(master.getName()):
+            fill += area
+    if fill == 0.0:
+        result.skip("decap", f"no fill cells yet ({decap:.0f} um2 of decap)")
+        return
+    share = decap / (decap + fill)
+    result.figure(f"decap {decap:.0f} um2, fill {fill:.0f} um2, decap share {100 * share:.1f}%")
+    result.check("decap", share >= DECAP_SHARE_MIN,
+                 f"decap share {100 * share:.1f}% is under {100 * DECAP_SHARE_MIN:.0f}% of the decap and fill area")
+
+
+def check_channels(block, result, dbu):
+    partitions = sorted((box_um(inst.getBBox(), dbu), inst.getName()) for inst in block.getInsts()
+                        if inst.getMaster().isBlock() and inst.getMaster().getName() == PARTITION_MASTER)
+    result.check("channels", len(partitions) >= 2, f"{len(partitions)} {PARTITION_MASTER} macros, no channel")
+    widths = []
+    for (west, west_name), (east, east_name) in zip(partitions, partitions[1:]):
+        width = east[0] - west[2]
+        widths.append(width)
+        result.check("channels", 0 < width <= CHANNEL_MAX_UM,
+                     f"channel between {west_name} and {east_name} is {width:.2f} um, "
+                     f"not over 0 and at most {CHANNEL_MAX_UM:.0f} um")
+        result.check("channels", abs(west[1] - east[1]) < 0.01 and abs(west[3] - east[3]) < 0.01,
+                     f"{west_name} and {east_name} are not in one row")
+    result.figure(f"{len(partitions)} partitions, channels {', '.join(f'{width:.2f}' for width in widths)} um")
+
+
 def run_checks(block, config, limits, utilization_max, chains_expected):
     result = Result()
     dbu = block.getDbUnitsPerMicron()
-    check_outline(block, result, dbu)
-    check_utilization(block, result, dbu, utilization_max)
+    level = level_of(config)
     macros, boxes = check_macros(block, result, dbu)
-    check_keepouts(block, result, dbu, macros, boxes)
-    check_pins(block, result, dbu)
+    if level == "partition":
+        check_outline(block, result, dbu)
+        check_utilization(block, result, dbu, utilization_max)
+        check_keepouts(block, result, dbu, macros, boxes)
+        check_pins(block, result, dbu)
+    else:
+        check_channels(block, result, dbu)
     check_layers(block, result, dbu, config, limits)
     check_supplies(block, result)
     check_scan(block, result, config, chains_expected)
+    check_spares(block, result, dbu)
+    check_decap(block, result, dbu)
     return result
+
+
+def level_of(config):
+    return "top" if config.get("DESIGN_NAME") == TOP_DESIGN else "partition"
 
 
 # ------------------------------------------------------------------------------
@@ -463,23 +607,53 @@ def self_test(path, config, limits, chains_expected):
                 iterm.disconnect()
                 return
 
+    def keep_one_spare_group(block):
+        for inst in list(block.getInsts()):
+            match = SPARE.match(inst.getName())
+            if match and match[1] != "0":
+                inst.setDoNotTouch(False)
+                odb.dbInst_destroy(inst)
+
+    def decap_to_fill(block):
+        fill_of = {"sg13g2_decap_4": "sg13g2_fill_4", "sg13g2_decap_8": "sg13g2_fill_8"}
+        for inst in list(block.getInsts()):
+            if inst.getMaster().getName() in fill_of:
+                inst.swapMaster(block.getDb().findMaster(fill_of[inst.getMaster().getName()]))
+        fill = odb.dbInst_create(block, block.getDb().findMaster("sg13g2_fill_8"), "self_test_fill")
+        fill.setLocation(block.getCoreArea().xMin(), block.getCoreArea().yMin())
+        fill.setPlacementStatus("PLACED")
+
+    def widen_channel(block):
+        dbu = block.getDbUnitsPerMicron()
+        partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION_MASTER),
+                            key=lambda inst: inst.getBBox().xMin())
+        east = partitions[-1]
+        x, y = east.getLocation()
+        east.setPlacementStatus("PLACED")
+        east.setLocation(x + round(5 * dbu), y)
+        east.setPlacementStatus("FIRM")
+
     def unchanged(block):
         pass
 
     wrong_layers = dict(limits, routing=dict(limits.get("routing", {}), top_layer="Metal4"))
     usual = (limits, UTILIZATION_MAX_PCT, chains_expected)
     cases = [
-        ("utilization", "over 10.0%",         "utilization limit of 10%",                 unchanged,
+        ("utilization", "over 10.0%",          "utilization limit of 10%",                 unchanged,
          (limits, 10.0, chains_expected)),
-        ("scan",        "configuration sets", "one chain more than stitched",             unchanged,
+        ("scan",        "configuration sets",  "one chain more than stitched",             unchanged,
          (limits, UTILIZATION_MAX_PCT, chains_expected + 1)),
-        ("layers",      "top layer is Metal4", "top routing layer Metal4",                unchanged,
+        ("layers",      "top layer is Metal4", "top routing layer Metal4",                 unchanged,
          (wrong_layers, UTILIZATION_MAX_PCT, chains_expected)),
-        ("orientation", "is R90",             "first macro turned to R90",                rotate_macro,      usual),
-        ("pins",        "element order",      "pulse_code[0] and pulse_code[23] swapped", swap_codes,        usual),
-        ("keepouts",    "inside a macro",     "a cell moved into the first macro",        cell_into_keepout, usual),
-        ("supplies",    "u_macro/",           "the first macro's power pin unhooked",     unhook_supply,     usual),
+        ("orientation", "is R90",              "first macro turned to R90",                rotate_macro,         usual),
+        ("pins",        "element order",       "pulse_code[0] and pulse_code[23] swapped", swap_codes,           usual),
+        ("keepouts",    "inside a macro",      "a cell moved into the first macro",        cell_into_keepout,    usual),
+        ("supplies",    "macro supply pins",   "the first macro's power pin unhooked",     unhook_supply,        usual),
+        ("spares",      "from a spare group",  "every spare group but the first removed",  keep_one_spare_group, usual),
+        ("decap",       "decap share 0.0%",    "decap swapped for fill, one fill added",   decap_to_fill,        usual),
+        ("channels",    "at most 30 um",       "the east partition moved 5 um east",       widen_channel,        usual),
     ]
+    cases = [case for case in cases if case[0] in CHECKS[level_of(config)]]
 
     caught = 0
     for check, symptom, what, damage, (case_limits, utilization, chains) in cases:
@@ -505,10 +679,10 @@ def load(path):
 # Main
 # ------------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed partition")
+    parser = argparse.ArgumentParser(description="Floorplan, scan and tapeout targets of a placed level")
     parser.add_argument("--odb", required=True, help="placed database")
-    parser.add_argument("--config", required=True, help="the partition's flow config.mk")
-    parser.add_argument("--limits", required=True, help="the partition's locked limits")
+    parser.add_argument("--config", required=True, help="the level's flow config.mk")
+    parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--pending", help="open items, whose rows check_floorplan/CHECK a miss may stand under")
     parser.add_argument("--self-test", action="store_true", help="plant wrong settings and require failures")
     arguments = parser.parse_args([each for each in sys.argv[1:] if each != "--"])
@@ -532,11 +706,16 @@ def main():
 
     # A miss listed as pending stays open; a listed check that passes is a
     # stale row, which fails like a miss.
-    checks = ["outline", "utilization", "macros", "orientation", "keepouts", "pins", "layers", "supplies", "scan"]
+    checks = CHECKS[level_of(config)]
     failed = 0
+    passed = 0
     for check in checks:
         messages = result.failures.get(check, [])
         reason = pending.get(f"check_floorplan/{check}")
+        if check in result.not_judged and not messages and not reason:
+            print(f"N/A   {check}")
+            print(f"      {result.not_judged[check]}")
+            continue
         if messages and reason:
             status = "OPEN"
         elif messages:
@@ -547,6 +726,7 @@ def main():
         else:
             status = "PASS"
         failed += status == "FAIL"
+        passed += status == "PASS"
         print(f"{status:<5} {check}")
         if status == "OPEN":
             print(f"      pending: {reason}")
@@ -554,7 +734,7 @@ def main():
             print(f"      {message}")
         if len(messages) > 10:
             print(f"      and {len(messages) - 10} more")
-    print(f"check_floorplan: {len(checks) - failed} passed, {failed} failed")
+    print(f"check_floorplan: {passed} passed, {failed} failed, {len(checks) - passed - failed} open or not judged")
     return 1 if failed else 0
 
 

@@ -66,18 +66,23 @@ export TXBF_SCAN_FIRST    = 0
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/post_global_place.tcl
 export POST_RESIZE_TCL       = $(TXBF_FLOW)/common/supplies.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The Liberty fanout limit of 8 holds on clock nets too
+# The Liberty fanout limit of 8 holds on clock nets too. The SRAM clock pins
+# are left off the tree and get their own branch with the lead afterwards.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TXBF_FLOW)/common/sram_clock_detach.tcl
 export POST_CTS_TCL           = $(TXBF_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.06
+
+# The metrics reports take about half a minute a stage
+export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -85,6 +90,10 @@ export HOLD_SLACK_MARGIN      = 0.06
 # The floorplan applies the global-route settings before the macros are
 # placed, so they are applied again before routing to close the macros.
 export PRE_GLOBAL_ROUTE_TCL   = $(TXBF_FLOW)/common/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(TXBF_FLOW)/common/decap.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
 export POST_DETAIL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
 export POST_FILLCELL_TCL      = $(TXBF_FLOW)/common/supplies.tcl
+
+# Decap goes in before detailed routing, so the filler step places fill only
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
