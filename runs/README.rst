@@ -13,7 +13,12 @@ repaired or, before the tree, as seen with ideal clocks. Overflow is the total
 of the global router's congestion report. Area is the share of the core taken
 by cells and macros. Runs part-1 to part-4 and top-1 to top-3 used the flow of
 commit 956b165, runs part-5 to part-7 and top-4 that of commit 6be59a1, and
-runs part-8 to part-10 that of the commit that adds their records.
+runs part-8 to part-10 and top-5 to top-13 that of the commit that adds
+their records. Runs top-5 to top-13 read partition views written from the
+tree stage (top-5 to top-9 those of run part-8, top-10 to top-13 those of run
+part-10), so their figures are estimates. Routed slack of runs top-11 to
+top-13 comes from an extraction in a separate session, and their DRC count is
+the detailed router's own.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +173,96 @@ runs part-8 to part-10 that of the commit that adds their records.
      - --
      - not run
      - --
+   * - `Region for the top logic <top_region.rst>`_
+     - top-5
+     - hull_txbf
+     - global placement, failed
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - --
+   * - `South band and east strip blocked <top_placed.rst>`_
+     - top-6
+     - hull_txbf
+     - global placement, diverged
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - --
+   * - `Edge cells held <top_placed.rst>`_
+     - top-7
+     - hull_txbf
+     - placement
+     - -3.554
+     - -275
+     - --
+     - --
+     - not run
+     - --
+   * - `Head buffers, pins over the region <top_placed.rst>`_
+     - top-8
+     - hull_txbf
+     - placement
+     - -6.427
+     - --
+     - --
+     - --
+     - not run
+     - --
+   * - `Middle pins, wire-length repair <top_placed.rst>`_
+     - top-9
+     - hull_txbf
+     - placement
+     - -0.229 placed
+     - -0.430
+     - +0.078 (ideal, fast)
+     - --
+     - not run
+     - 87%
+   * - `Own trunk, first tree <top_clock.rst>`_
+     - top-10
+     - hull_txbf
+     - clock tree
+     - -0.027 placed, -0.135 tree
+     - -0.191 tree
+     - +0.061 (tree, fast)
+     - --
+     - not run
+     - 87%
+   * - `Tree balanced on the estimate <top_clock.rst>`_
+     - top-11
+     - hull_txbf
+     - detailed route
+     - +0.075 placed, +0.523 routed
+     - 0
+     - -0.088 (routed, fast)
+     - 0
+     - 0 (router)
+     - 87%
+   * - `Tree balanced on Metal5 wire <top_clock.rst>`_
+     - top-12
+     - hull_txbf
+     - detailed route
+     - +0.075 placed, -0.186 tree, +0.400 routed
+     - 0 routed
+     - +0.060 (routed, fast)
+     - 0
+     - 0 (router)
+     - 87%
+   * - `Metal5 wire in repair, dropped <top_clock.rst>`_
+     - top-13
+     - hull_txbf
+     - detailed route
+     - +0.239 routed
+     - 0
+     - +0.014 (routed, fast)
+     - 0
+     - 0 (router)
+     - 87%
 
 The runs of ``signoff`` on the top's function checks are listed below. Run
 fn-1 used the bench of commit 53814cf and run fn-2 that of commit b0cb59f.

@@ -8,7 +8,7 @@
 # name the database and its constraints, TXBF_SPEF optional parasitics and
 # TXBF_CLOCK the clock (clk by default).
 if {[llength $::env(CORNERS)] != 1} {
-  utl::error FLW 980 "Clock report wants exactly one corner in CORNERS, not '$::env(CORNERS)'"
+  utl::error FLW 1090 "Clock report wants exactly one corner in CORNERS, not '$::env(CORNERS)'"
 }
 set report_corner $::env(CORNERS)
 
@@ -35,7 +35,7 @@ set required [dict create \
   txbf_part {registers gated sram} \
   hull_txbf {registers partition}]
 if {![dict exists $required $::env(DESIGN_NAME)]} {
-  utl::error FLW 981 "No clock groups are defined for $::env(DESIGN_NAME)"
+  utl::error FLW 1091 "No clock groups are defined for $::env(DESIGN_NAME)"
 }
 
 # ------------------------------------------------------------------------------
@@ -151,7 +151,7 @@ while {[llength $queue] > 0} {
 
 foreach group [dict get $required $::env(DESIGN_NAME)] {
   if {[llength [dict get $groups $group]] == 0} {
-    utl::error FLW 983 "Clock group '$group' has no pins in $::env(DESIGN_NAME)"
+    utl::error FLW 1092 "Clock group '$group' has no pins in $::env(DESIGN_NAME)"
   }
 }
 
@@ -165,7 +165,7 @@ proc ::txbf_arrivals {pins latency} {
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-      utl::error FLW 984 "Clock pin [get_full_name $pin] has no clock arrival"
+      utl::error FLW 1093 "Clock pin [get_full_name $pin] has no clock arrival"
     }
     if {[dict exists $latency $pin]} {
       set arrival [expr {$arrival + [dict get $latency $pin]}]
@@ -230,7 +230,7 @@ if {[dict exists $statistics partition]} {
 proc ::txbf_worst_slack {args} {
   set slacks [lmap path_end [find_timing_paths {*}$args] {get_property $path_end slack}]
   if {[llength $slacks] == 0} {
-    utl::error FLW 985 "No timing path for find_timing_paths $args"
+    utl::error FLW 1094 "No timing path for find_timing_paths $args"
   }
   return [tcl::mathfunc::min {*}$slacks]
 }
@@ -264,7 +264,7 @@ if {[llength [dict get $groups sram]] > 0} {
     utl::report [format "  %-46s %8.3f %8.3f %10.3f %10.3f" [get_full_name $sram] $arrival $lead $hold $read]
   }
   if {[llength $leads] == 0} {
-    utl::error FLW 986 "No SRAM clock pin launches the read data"
+    utl::error FLW 1095 "No SRAM clock pin launches the read data"
   }
   append summary [format " sram_lead %.3f/%.3f/%.3f input_hold %.3f read_path %.3f" \
     [tcl::mathfunc::min {*}$leads] [::txbf_mean $leads] [tcl::mathfunc::max {*}$leads] \

@@ -90,6 +90,11 @@ set test_inputs [get_ports {test_mode scan_en scan_in*}]
 
 set_input_delay  {*}$core_clock -max 1.0 $test_inputs
 set_input_delay  {*}$core_clock -min 0.0 $test_inputs
+
+# scan_en only moves in the shift mode, at the tester's 40 ns period, and the
+# partitions give it their whole period too. Here it gets the whole clk
+# period, so that repair does not size its tree for a 135 MHz target.
+set_input_delay  {*}$core_clock -max 0.0 [get_ports scan_en]
 set_output_delay {*}$core_clock -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 

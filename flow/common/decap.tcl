@@ -157,7 +157,7 @@ foreach span $spans {
     }
   }
 }
-utl::info FLW 960 "Decap: $added cells spread over the free spans after insert_decap"
+utl::info FLW 1000 "Decap: $added cells spread over the free spans after insert_decap"
 
 source $::env(TXBF_FLOW)/common/supplies.tcl
 
@@ -167,8 +167,8 @@ source $::env(TXBF_FLOW)/common/supplies.tcl
 set decap_area [txbf_decap_area [txbf_decap_insts]]
 set fill_area  [txbf_decap_free_area]
 set share [expr {$decap_area / ($decap_area + $fill_area)}]
-utl::info FLW 961 [format "Decap: %.0f um2 in %d cells, fill left %.0f um2, decap share %.1f%%" \
+utl::info FLW 1001 [format "Decap: %.0f um2 in %d cells, fill left %.0f um2, decap share %.1f%%" \
   $decap_area [llength [txbf_decap_insts]] $fill_area [expr {100.0 * $share}]]
 if {$share < 0.5} {
-  utl::error FLW 962 [format "Decap share %.1f%% is under half of the decap and fill area" [expr {100.0 * $share}]]
+  utl::error FLW 1002 [format "Decap share %.1f%% is under half of the decap and fill area" [expr {100.0 * $share}]]
 }

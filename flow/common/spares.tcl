@@ -106,7 +106,7 @@ proc txbf_spare_site {master x y} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 951 "No free site left for [$master getName]"
+    utl::error FLW 1041 "No free site left for [$master getName]"
   }
 
   lassign $best index span left row_y row_orient
@@ -136,7 +136,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $flops] == 0} {
-  utl::error FLW 950 "No placed flop to place spare cells for"
+  utl::error FLW 1040 "No placed flop to place spare cells for"
 }
 
 # ------------------------------------------------------------------------------
@@ -281,7 +281,7 @@ proc txbf_spare_group {group x y flops points tie_low tie_high tie_fanout} {
   }
   set clock [[$nearest findITerm CLK] getNet]
   if {$clock eq "NULL"} {
-    utl::error FLW 954 "Flop [$nearest getName] next to spare group $group has no clock"
+    utl::error FLW 1044 "Flop [$nearest getName] next to spare group $group has no clock"
   }
   [$flop_inst findITerm CLK] connect $clock
 
@@ -327,7 +327,7 @@ for {set round 0} {1} {incr round} {
     break
   }
   if {$round >= 200} {
-    utl::error FLW 952 "[llength $uncovered] flops are still over [expr {$::txbf_spare_reach / $dbu}] um from a spare group"
+    utl::error FLW 1042 "[llength $uncovered] flops are still over [expr {$::txbf_spare_reach / $dbu}] um from a spare group"
   }
   lassign [txbf_spare_group $groups {*}[lindex $uncovered 0] $flops $points $tie_low $tie_high $tie_fanout] count cx cy
   lappend centres [list $cx $cy]
@@ -335,7 +335,7 @@ for {set round 0} {1} {incr round} {
   incr groups
 }
 
-utl::info FLW 953 [format "Spares: %d groups (%d extra for blocked sites), %d cells, farthest flop %.1f um from a group" \
+utl::info FLW 1043 [format "Spares: %d groups (%d extra for blocked sites), %d cells, farthest flop %.1f um from a group" \
   $groups [expr {$groups - $planned}] $spare_insts [expr {$farthest / $dbu}]]
 
 # Gates and ties are held only once they are on the supplies, since

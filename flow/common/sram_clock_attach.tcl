@@ -11,7 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set property [odb::dbStringProperty_find $block txbf_sram_clock_pins]
 if {$property eq "NULL"} {
-  utl::error FLW 960 "No SRAM clock pins were taken off the clock net before the tree"
+  utl::error FLW 1010 "No SRAM clock pins were taken off the clock net before the tree"
 }
 set detached [$property getValue]
 
@@ -59,7 +59,7 @@ proc ::txbf_mean_arrival {pins property} {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 961 "No register clock pin has a clock arrival"
+    utl::error FLW 1011 "No register clock pin has a clock arrival"
   }
   return [expr {$total / $count}]
 }
@@ -81,7 +81,7 @@ foreach entry $detached {
   lassign $entry inst_name term_name net_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
-    utl::error FLW 962 "SRAM clock pin $inst_name/$term_name is not in the design"
+    utl::error FLW 1012 "SRAM clock pin $inst_name/$term_name is not in the design"
   }
   dict lappend sram_terms $inst_name [$inst findITerm $term_name]
   lappend root_nets $net_name
@@ -107,7 +107,7 @@ proc ::txbf_sram_pin {sram_pins sram term} {
       return [lindex $entry 1]
     }
   }
-  utl::error FLW 963 "SRAM pin $sram/$term has no timing pin"
+  utl::error FLW 1013 "SRAM pin $sram/$term has no timing pin"
 }
 
 # ------------------------------------------------------------------------------
@@ -277,7 +277,7 @@ foreach sram [dict keys $branches] {
     lappend candidates {*}[lrange [lsort -real -index 1 [dict get $bands $band]] 0 [expr {$tap_count - 1}]]
   }
   if {[llength $candidates] == 0} {
-    utl::error FLW 964 "No tap of the register tree within $tap_reach um of $sram"
+    utl::error FLW 1014 "No tap of the register tree within $tap_reach um of $sram"
   }
 
   foreach candidate $candidates {
@@ -294,7 +294,7 @@ foreach sram [dict keys $branches] {
     ::txbf_release $driver
   }
   if {![dict exists $trials $sram]} {
-    utl::error FLW 972 "No tap gives $sram a clock slew of $max_slew ns or less"
+    utl::error FLW 1022 "No tap gives $sram a clock slew of $max_slew ns or less"
   }
 }
 
@@ -347,7 +347,7 @@ proc ::txbf_attach {block branches trials sram_pins register_pins lead window ma
         }
       }
       if {$chosen eq {}} {
-        utl::error FLW 965 "No tap gives $sram a lead inside $least to $most ns below the fanout limit"
+        utl::error FLW 1015 "No tap gives $sram a lead inside $least to $most ns below the fanout limit"
       }
       ::txbf_hang $block $driver $leaf {*}[lrange $chosen 0 4]
     }
@@ -356,7 +356,7 @@ proc ::txbf_attach {block branches trials sram_pins register_pins lead window ma
   foreach sram [dict keys $branches] {
     lassign [dict get $branches $sram] driver leaf
     set clock_pin [::txbf_sram_pin $sram_pins $sram A_CLK]
-    utl::info FLW 973 [format "%s arrival %.3f ns for %.3f ns from %s through %s and %s" $sram \
+    utl::info FLW 1023 [format "%s arrival %.3f ns for %.3f ns from %s through %s and %s" $sram \
       [get_property $clock_pin arrival_max_rise] $target [[[::txbf_buffer_input $driver] getNet] getName] \
       [[$driver getMaster] getName] [[$leaf getMaster] getName]]
   }
@@ -375,7 +375,7 @@ proc ::txbf_worst_slack {args} {
     }
   }
   if {$worst eq {}} {
-    utl::error FLW 966 "No timing path for find_timing_paths $args"
+    utl::error FLW 1016 "No timing path for find_timing_paths $args"
   }
   return $worst
 }
@@ -453,7 +453,7 @@ for {set round 1} {$round <= 4} {incr round} {
   ::txbf_print_timing [format "SRAM clock at the lead %.3f ns" $lead] $timing
 
   lassign [::txbf_lead $timing $hold_margin $window $lead_guard] next lead_hold lead_read lead_setup
-  utl::info FLW 967 [format "SRAM lead for input hold %.3f, read path %.3f, input setup at most %.3f ns" \
+  utl::info FLW 1017 [format "SRAM lead for input hold %.3f, read path %.3f, input setup at most %.3f ns" \
     $lead_hold $lead_read $lead_setup]
   if {$next - $lead < 0.01 || $round == 4} {
     break
@@ -461,9 +461,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set lead $next
 }
 
-utl::info FLW 968 [format "SRAM lead chosen %.3f ns in the window %.2f to %.2f ns" $lead $lead_least $lead_most]
+utl::info FLW 1018 [format "SRAM lead chosen %.3f ns in the window %.2f to %.2f ns" $lead $lead_least $lead_most]
 if {$lead_hold > $lead} {
-  utl::warn FLW 969 [format "The lead leaves %.3f ns of SRAM input hold to repair" [expr {$lead_hold - $lead}]]
+  utl::warn FLW 1019 [format "The lead leaves %.3f ns of SRAM input hold to repair" [expr {$lead_hold - $lead}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -480,11 +480,11 @@ set timing [::txbf_sram_timing $sram_pins $register_pins $sram_names]
 foreach sram $sram_names {
   set reached [dict get $timing $sram slow_lead]
   if {$reached < $lead_least || $reached > $lead_most} {
-    utl::error FLW 971 [format "SRAM lead of %s is %.3f ns, outside %.2f to %.2f ns" $sram $reached $lead_least $lead_most]
+    utl::error FLW 1021 [format "SRAM lead of %s is %.3f ns, outside %.2f to %.2f ns" $sram $reached $lead_least $lead_most]
   }
   lassign [dict get $branches $sram] driver leaf
   set tap_net [[::txbf_buffer_input $driver] getNet]
-  utl::info FLW 970 [format "%s on %s through %s %s and %s %s, tap fanout %d" $sram [$tap_net getName] \
+  utl::info FLW 1020 [format "%s on %s through %s %s and %s %s, tap fanout %d" $sram [$tap_net getName] \
     [$driver getName] [[$driver getMaster] getName] [$leaf getName] [[$leaf getMaster] getName] \
     [::txbf_net_loads $tap_net]]
 }

@@ -28,7 +28,7 @@ foreach master [lsort -unique $masters] {
 }
 
 if {[llength $detached] == 0} {
-  utl::error FLW 950 "No macro clock pin found to take off the clock net"
+  utl::error FLW 1030 "No macro clock pin found to take off the clock net"
 }
 
 set property [odb::dbStringProperty_find $block txbf_sram_clock_pins]
@@ -37,4 +37,4 @@ if {$property ne "NULL"} {
 }
 odb::dbStringProperty_create $block txbf_sram_clock_pins $detached
 
-utl::info FLW 951 "[llength $detached] macro clock pins taken off the clock net before the tree"
+utl::info FLW 1031 "[llength $detached] macro clock pins taken off the clock net before the tree"

@@ -74,25 +74,50 @@ export TXBF_SCAN_EXCLUDE  = u_tap/*
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/scan_stitch.tcl
-export POST_RESIZE_TCL       = $(TXBF_FLOW)/common/supplies.tcl
+export PLACE_DENSITY          = 0.55
+
+# The partitions close Metal1 to TopMetal1, so the placer's congestion map
+# counts every broadcast net that spans them as overflow, whatever the top's
+# cells do, and its inflation rounds only disturbed the placement. Buffering
+# during global placement is left to the repair after it: on the unfinished
+# placement it buffered nets that had not yet reached their region.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 0
+
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(TXBF_FLOW)/hull_txbf/edges.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TXBF_FLOW)/hull_txbf/place.tcl
+export POST_RESIZE_TCL        = $(TXBF_FLOW)/hull_txbf/repair.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The trunk and the partition taps are built by the hook before the tree
+# builder, which then builds only the logic region's local tree and the
+# pclk and tck trees. Leaves drive at most 8 sinks, the platform's fanout
+# limit. The hook after it balances the branches and repairs timing.
+export PRE_CTS_TCL            = $(TXBF_FLOW)/hull_txbf/trunk.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -distance_between_buffers 100 \
+                                -clk_nets {clock_logic pclk tck}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TXBF_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL           = $(TXBF_FLOW)/hull_txbf/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.06
+
+# The metrics reports take about half a minute a stage
+export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # The floorplan applies the global-route settings before the partitions are
-# placed, so they are applied again before routing to close the partitions.
-export PRE_GLOBAL_ROUTE_TCL   = $(TXBF_FLOW)/common/fastroute.tcl
+# placed, so the hook before routing applies them again, after it has put
+# antenna diodes at the partition boundary.
+export PRE_GLOBAL_ROUTE_TCL   = $(TXBF_FLOW)/hull_txbf/antennas.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
 export POST_DETAIL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
 export POST_FILLCELL_TCL      = $(TXBF_FLOW)/common/supplies.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(TXBF_FLOW)/common/decap.tcl
+
+# Decap goes in before detailed routing, so the filler step places fill only
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -84,13 +84,20 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   $channel_box setSoft
 }
 
-# The north band over the partitions is kept for the broadcast buses, their
-# repeaters and the clock trunk. Without this the pins pull the top's own
-# logic out of its region into the band.
-set north_band [odb::dbBlockage_create $block \
-  [expr {[[[$block findInst [lindex $partitions 0]] getBBox] xMin] - $halo}] \
-  [expr {[um $north_band_y] + $halo}] [um $core_x1] [um $core_y1]]
-$north_band setSoft
+# Global placement sees only the top logic region west of u_part0. Given
+# the south band as well, it did not converge on this outline. The north band is kept for the
+# broadcast buses, their repeaters and the clock trunk, the south band and
+# the strip east of u_part3 for the pulser stage and the readback ties,
+# which the placement hook puts under their pins. Repair buffers and the
+# legalizer may still use all three.
+set west_edge [expr {[[[$block findInst [lindex $partitions 0]] getBBox] xMin] - $halo}]
+set east_edge [[[$block findInst [lindex $partitions end]] getBBox] xMax]
+foreach band [list \
+  [list $west_edge [um $north_band_y] [um $core_x1] [um $core_y1]] \
+  [list $west_edge [um $core_y0] [um $core_x1] [um $partition_y]] \
+  [list $east_edge [um $core_y0] [um $core_x1] [um $core_y1]]] {
+  [odb::dbBlockage_create $block {*}$band] setSoft
+}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -128,18 +135,23 @@ for {set part 0} {$part < 4} {incr part} {
   }
 }
 
-# The clock enters at the middle of the north edge
+# The clock enters at the middle of the north edge. The reset and the test
+# controls, which reach every partition, stand beside it: from the west
+# corner the core reset could not reach u_part3 within its bound.
 txbf_place_pins clk north [expr {($die_x0 + $die_x1) / 2.0}] 0
+txbf_place_pins {rst_n scan_en test_mode} north [expr {($die_x0 + $die_x1) / 2.0 + 10.0}] 10.0
 
-# Everything else from the west corner to u_part0's own north pins: the
-# top's chains, then test, resets, line control, APB and JTAG.
+# Everything else over the top logic region, from the west corner: the top's
+# chains, then line control, APB and JTAG. Pins over the north
+# band drew their port buffers and logic into the band, where global
+# placement has no free area.
 set top_scan {}
 foreach chain {32 33 34 35} {
   lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set north_pins [concat \
   $top_scan \
-  {test_mode scan_en rst_n trig line_valid} \
+  {trig line_valid} \
   [txbf_ports line_index*] \
   line_ready \
   {pclk presetn apb_psel apb_penable apb_pwrite} \
@@ -147,5 +159,5 @@ set north_pins [concat \
   [txbf_ports apb_pwdata*] \
   [txbf_ports apb_prdata*] \
   {apb_pready apb_pslverr tck trst_n tms tdi tdo}]
-set north_end [expr {[txbf_partition_pin_x [lindex $partitions 0] clk] - 20.0}]
+set north_end [expr {$west_edge / double($dbu) - 10.0}]
 txbf_spread_pins $north_pins north [expr {$die_x0 + 10.0}] $north_end
