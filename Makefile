@@ -16,7 +16,7 @@ PLATFORM  := ihp-sg13g2
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txbf_part/config.mk
-TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hull_txbf/config.mk
+TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hull_txbf/config.mk TXBF_PART_VIEWS=$(PART_VIEW_DIR)
 
 PART_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/base
 TOP_RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/base
@@ -29,8 +29,8 @@ stage_of_5_1_grt = grt
 stage_of_6_final = final
 
 .PHONY: all signoff clean part_clean top_clean
-all: part_final
-	$(MAKE) top_final
+all: part_eco
+	$(MAKE) top_eco
 
 # The flow does not track its hook scripts: after a change to one, clean the
 # level and build it again.
@@ -71,29 +71,69 @@ part_final:
 # name, since the timer keeps only the first of several equal names.
 define write_views
 	for corner in fast typ slow; do \
-	  $(PART) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) || exit 1; \
-	  sed -i "s/^library (txbf_part)/library (txbf_part_$$corner)/" $(PART_RESULTS)/txbf_part_$$corner.lib; \
+	  $(PART_VIEW_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) || exit 1; \
+	  sed -i "s/^library (txbf_part)/library (txbf_part_$$corner)/" $(PART_VIEW_DIR)/txbf_part_$$corner.lib; \
 	done
 endef
 
-part_abstract: part_$(stage_of_$(PART_ABSTRACT_SOURCE))
+part_abstract: $(PART_VIEW_DIR)/$(PART_ABSTRACT_SOURCE).odb
 	$(write_views)
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# The last repair runs on the routed database of each level, as a variant of
+# its own (flow/common/eco.tcl), followed by the flow's fill, report and GDS
+# steps. A failed ECO leaves no 6_final.odb behind.
+define run_eco
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(2)/6_final.odb  $(3)/eco_input.odb
+	cp $(2)/6_final.sdc  $(3)/eco_input.sdc
+	cp $(2)/6_final.spef $(3)/eco_input.spef
+	$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(1) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+endef
+
+.PHONY: part_eco top_eco
+part_eco: $(PART_ECO_RESULTS)/6_final.odb
+
+$(PART_ECO_RESULTS)/6_final.odb: $(PART_RESULTS)/6_final.odb
+	$(call run_eco,$(PART),$(PART_RESULTS),$(PART_ECO_RESULTS))
+
+TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/eco
+
+top_eco: $(TOP_ECO_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	$(call run_eco,$(TOP),$(TOP_RESULTS),$(TOP_ECO_RESULTS))
 
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 # The flow tracks the stages of each level itself. The partition's views are
 # written again only when the database they come from is newer, so that an
-# unchanged partition does not make the top run again.
-PART_VIEWS = $(PART_RESULTS)/txbf_part.lef \
-             $(PART_RESULTS)/txbf_part_slow.lib \
-             $(PART_RESULTS)/txbf_part_typ.lib \
-             $(PART_RESULTS)/txbf_part_fast.lib
+# unchanged partition does not make the top run again. Views of the final
+# stage come from the ECO variant.
+PART_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/eco
+PART_VIEW_DIR    = $(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),$(PART_ECO_RESULTS),$(PART_RESULTS))
+PART_VIEW_FLOW   = $(PART) FLOW_VARIANT=$(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),eco,base)
 
-$(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb:
-	$(MAKE) part_$(stage_of_$(PART_ABSTRACT_SOURCE))
+PART_VIEWS = $(PART_VIEW_DIR)/txbf_part.lef \
+             $(PART_VIEW_DIR)/txbf_part_slow.lib \
+             $(PART_VIEW_DIR)/txbf_part_typ.lib \
+             $(PART_VIEW_DIR)/txbf_part_fast.lib
 
-$(PART_VIEWS) &: $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
+$(PART_RESULTS)/3_place.odb:
+	$(MAKE) part_place
+
+$(PART_RESULTS)/4_cts.odb:
+	$(MAKE) part_cts
+
+$(PART_RESULTS)/6_final.odb:
+	$(MAKE) part_final
+
+$(PART_VIEWS) &: $(PART_VIEW_DIR)/$(PART_ABSTRACT_SOURCE).odb
 	$(write_views)
 
 .PHONY: top_synth top_floorplan top_place top_cts top_grt top_route top_final
@@ -117,6 +157,9 @@ top_route: $(PART_VIEWS)
 	$(TOP) route
 
 top_final: $(PART_VIEWS)
+	$(TOP) finish
+
+$(TOP_RESULTS)/6_final.odb: $(PART_VIEWS)
 	$(TOP) finish
 
 # ------------------------------------------------------------------------------

@@ -9,7 +9,7 @@ CHECKS_CELLS   = $(CHECKS_KIT)/sg13g2_stdcell
 CHECKS_SRAM    = RM_IHPSG13_1P_256x64_c2_bm_bist
 CHECKS_RTL     = rtl/txbf_pkg.sv $(filter-out rtl/txbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECKS_RESULTS = build/flow/results/ihp-sg13g2
-CHECKS_FINAL   = $(CHECKS_RESULTS)/hull_txbf/base/6_final.v $(CHECKS_RESULTS)/txbf_part/base/6_final.v
+CHECKS_FINAL   = $(CHECKS_RESULTS)/hull_txbf/eco/6_final.v $(CHECKS_RESULTS)/txbf_part/eco/6_final.v
 
 # Gate-level netlists of hull_txbf (with the partition's) or of txbf_part alone
 NETLIST ?=

@@ -21,12 +21,12 @@ FLAT_CLOCKS     ?= propagated
 SIGNOFF_OUT     = build/signoff
 
 ifeq ($(FLAT_FROM),flow)
-FLAT_TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
-FLAT_PART_NETLIST   ?= $(PART_RESULTS)/6_final.v
-FLAT_TOP_SPEF_slow  ?= $(TOP_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_fast  ?= $(TOP_RESULTS)/6_final.spef
-FLAT_PART_SPEF_slow ?= $(PART_RESULTS)/6_final.spef
-FLAT_PART_SPEF_fast ?= $(PART_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST    ?= $(TOP_ECO_RESULTS)/6_final.v
+FLAT_PART_NETLIST   ?= $(PART_ECO_RESULTS)/6_final.v
+FLAT_TOP_SPEF_slow  ?= $(TOP_ECO_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_fast  ?= $(TOP_ECO_RESULTS)/6_final.spef
+FLAT_PART_SPEF_slow ?= $(PART_ECO_RESULTS)/6_final.spef
+FLAT_PART_SPEF_fast ?= $(PART_ECO_RESULTS)/6_final.spef
 else
 FLAT_TOP_NETLIST    ?= $(SIGNOFF_OUT)/hull_txbf/layout/final.v
 FLAT_PART_NETLIST   ?= $(SIGNOFF_OUT)/txbf_part/layout/final.v
@@ -83,7 +83,7 @@ VIEWS_CORNERS = fast typ slow
 
 # The partition's abstract must come from its final stage. The flow's log
 # of its last abstract session names the database that was loaded.
-PART_ABSTRACT_LOG = $(WORK_HOME)/logs/$(PLATFORM)/txbf_part/base/generate_abstract.log
+PART_ABSTRACT_LOG = $(WORK_HOME)/logs/$(PLATFORM)/txbf_part/eco/generate_abstract.log
 abstract_from_final = grep -q '^load_design 6_final.odb' $(PART_ABSTRACT_LOG) || \
   { echo "$(1): the partition's abstract is not from 6_final, run 'make part_abstract'"; exit 1; }
 
@@ -105,17 +105,16 @@ define copy_views
 	cp constraints/$(1)/*.sdc $(VIEWS_DIR)/$(1)/sdc/
 endef
 
-# Both levels are taken as built. Building them here would run the top's
-# flow again, since every make of top_final writes the partition's views anew.
+# Both levels are taken as built, from their ECO variants.
 .PHONY: views
 views:
 	$(call abstract_from_final,views)
 	for corner in $(VIEWS_CORNERS); do \
-	  $(TOP) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
-	  sed -i "s/^library (hull_txbf)/library (hull_txbf_$$corner)/" $(TOP_RESULTS)/hull_txbf_$$corner.lib; \
+	  $(TOP) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
+	  sed -i "s/^library (hull_txbf)/library (hull_txbf_$$corner)/" $(TOP_ECO_RESULTS)/hull_txbf_$$corner.lib; \
 	done
-	$(call copy_views,txbf_part,$(PART_RESULTS))
-	$(call copy_views,hull_txbf,$(TOP_RESULTS))
+	$(call copy_views,txbf_part,$(PART_ECO_RESULTS))
+	$(call copy_views,hull_txbf,$(TOP_ECO_RESULTS))
 	ls -l $(VIEWS_DIR)/txbf_part $(VIEWS_DIR)/hull_txbf
 
 # ------------------------------------------------------------------------------
@@ -127,9 +126,9 @@ views:
 # pending list here, so an open item fails this run.
 SIGNOFF_ALL_DIR = build/signoff_all
 
-FLOORPLAN_PART = scripts/check_floorplan.py --odb $(PART_RESULTS)/6_final.odb \
+FLOORPLAN_PART = scripts/check_floorplan.py --odb $(PART_ECO_RESULTS)/6_final.odb \
                  --config flow/txbf_part/config.mk --limits signoff/txbf_part.limits.toml
-FLOORPLAN_TOP  = scripts/check_floorplan.py --odb $(TOP_RESULTS)/6_final.odb \
+FLOORPLAN_TOP  = scripts/check_floorplan.py --odb $(TOP_ECO_RESULTS)/6_final.odb \
                  --config flow/hull_txbf/config.mk --limits signoff/hull_txbf.limits.toml
 FLAT_RUN       = $(MAKE) --no-print-directory flat_timing FLAT_FROM=signoff FLAT_PARASITICS=spef \
                  FLAT_CLOCKS=propagated

@@ -8,7 +8,7 @@ NETSIM_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETSIM_SRAM    = $(NETSIM_KIT)/sg13g2_sram/verilog
 NETSIM_LIBERTY = $(NETSIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 NETSIM_RESULTS = build/flow/results/ihp-sg13g2
-NETSIM_FINAL   = $(NETSIM_RESULTS)/hull_txbf/base/6_final.v $(NETSIM_RESULTS)/txbf_part/base/6_final.v
+NETSIM_FINAL   = $(NETSIM_RESULTS)/hull_txbf/eco/6_final.v $(NETSIM_RESULTS)/txbf_part/eco/6_final.v
 
 # Netlists of hull_txbf and txbf_part, the top's first
 NETLIST ?=

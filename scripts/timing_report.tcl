@@ -9,7 +9,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TXBF_STAGE).odb $::env(TXBF_STAGE).sdc
 
-if {[string match 5_* $::env(TXBF_STAGE)] || [string match 6_* $::env(TXBF_STAGE)]} {
+# The final stage has the flow's own extraction; routed stages before it
+# are timed with global-route estimates
+set spef $::env(RESULTS_DIR)/$::env(TXBF_STAGE).spef
+if {[string match 6_* $::env(TXBF_STAGE)] && [file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} elseif {[string match 5_* $::env(TXBF_STAGE)] || [string match 6_* $::env(TXBF_STAGE)]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 } elseif {[string match 4_* $::env(TXBF_STAGE)]} {

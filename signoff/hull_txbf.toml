@@ -8,11 +8,12 @@ design   = "designs/hull_txbf.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/hull_txbf/base"
-part    = "build/flow/results/ihp-sg13g2/txbf_part/base"
+results = "build/flow/results/ihp-sg13g2/hull_txbf/eco"
+base    = "build/flow/results/ihp-sg13g2/hull_txbf/base"
+part    = "build/flow/results/ihp-sg13g2/txbf_part/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 

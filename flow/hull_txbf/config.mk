@@ -10,7 +10,10 @@ export DESIGN_NICKNAME = hull_txbf
 export TXBF_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 export TXBF_FLOW := $(TXBF_ROOT)/flow
 
-PART_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/base
+# The Makefile names the partition's views: the ECO variant's for the final
+# top, the base variant's for an early top
+TXBF_PART_VIEWS ?= $(WORK_HOME)/results/$(PLATFORM)/txbf_part/eco
+PART_VIEWS       = $(TXBF_PART_VIEWS)
 SRAM       = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 

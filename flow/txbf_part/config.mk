@@ -69,6 +69,12 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TXBF_FLOW)/common/post_global_place.tcl
 export POST_RESIZE_TCL       = $(TXBF_FLOW)/common/supplies.tcl
 
+# Repair aims 20% inside the capacitance and slew limits, since the limits
+# met on the estimates before routing were missed by up to 20% on the
+# extraction (run part-11)
+export CAP_MARGIN            = 20
+export SLEW_MARGIN           = 20
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

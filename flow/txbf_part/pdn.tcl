@@ -27,6 +27,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.00 -pitch 75.00 -offset 18.00
 
+# The rows of the west channel beside the line tables end at the column, and
+# the first VDD strap lies over the macros. A VDD strap of its own over the
+# channel feeds them: without it their drop reached 1.25% (run part-11).
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.00 -pitch 1000.00 -offset 25.70 \
+  -number_of_straps 1 -nets VDD
+
 # Rails reach TopMetal1 through via stacks two cuts wide, so that Metal2 and
 # Metal4 keep most of their tracks under the straps. Metal5 straps are kept
 # off the core: where they crossed these stacks, pdngen ran for over half an

@@ -1,0 +1,197 @@
+# ==============================================================================
+# eco.tcl
+# Repair on the routed database with extracted parasitics
+# ==============================================================================
+
+# Run through the flow's 'run' target with FLOW_VARIANT=eco, from copies of
+# the base variant's final database, SDC and extraction named eco_input.*.
+# The result is written as 5_route.odb of the eco variant, whose fill,
+# report and GDS steps the flow then runs as usual.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_input.odb eco_input.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(TXBF_FLOW_SDC)]
+set_propagated_clock [all_clocks]
+
+# One extraction serves both corners, as in the flow's own final report
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
+}
+
+# ------------------------------------------------------------------------------
+# Before
+# ------------------------------------------------------------------------------
+proc txbf_eco_figures {label} {
+  puts [format "ECO %-7s setup %8.3f  hold %8.3f  capacitance misses %4d  slew misses %4d" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_capacitance_violation_count] [sta::max_slew_violation_count]]
+}
+txbf_eco_figures before
+
+# Every standard cell as it stands, so that moved, resized and new cells
+# can be found after the repair
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isFiller]} {
+    dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+
+# Fill and decap leave, and come back once the routing is done. The kit's
+# decap cells are spacers, so remove_fillers takes them too.
+remove_fillers
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# The scan ports were stitched after the flow buffered its ports, so some
+# meet a flop directly. Each gets a buffer of its own.
+proc txbf_is_buffer {inst} {
+  return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set port_buffers  0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set logic {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp" && ![txbf_is_buffer $inst]} {
+      lappend logic $iterm
+    }
+  }
+  if {[llength $logic] == 0} {
+    continue
+  }
+
+  # The buffer stands at the pin and the legalizer moves it into the core.
+  # insert_buffer crashed on this hierarchical database, so the buffer and
+  # its net are made here.
+  set name   "eco_port_buffer_$port_buffers"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set inner  [odb::dbNet_create $block "${name}_net"]
+  set box    [$bterm getBBox]
+  lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, round($core_x0 * $dbu)), round($core_x1 * $dbu) - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, round($core_y0 * $dbu)), round($core_y1 * $dbu) - 4000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  if {[$bterm getIoType] eq "INPUT"} {
+    # Port, buffer, then the logic that the port fed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    # The logic drives the buffer, and the buffer the port
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  incr port_buffers
+}
+utl::info FLW 1100 "ECO: $port_buffers port buffers"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The margins cover the difference between the flow's estimates, on which
+# these limits were met before routing, and the extraction.
+repair_design -cap_margin 20 -slew_margin 20
+repair_timing -hold -hold_margin 0.03
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $placed $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Every net of a new, moved or resized cell loses its wires and is routed again
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  set name [$inst getName]
+  set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1101 "ECO: [dict size $changed] nets routed again"
+
+global_route -end_incremental
+
+# The routing layers come from fastroute.tcl's set_routing_layers
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break antenna rules again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# ------------------------------------------------------------------------------
+# Decap, fill and supplies
+# ------------------------------------------------------------------------------
+source $::env(TXBF_FLOW)/common/decap.tcl
+filler_placement $::env(FILL_CELLS)
+source $::env(TXBF_FLOW)/common/supplies.tcl
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# After
+# ------------------------------------------------------------------------------
+# The extraction above no longer matches the changed nets, so the figures
+# after come from global-route estimates of them and are only a guide
+estimate_parasitics -global_routing
+txbf_eco_figures after
+
+orfs_write_db  $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
