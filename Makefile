@@ -15,14 +15,33 @@ WORK_HOME := $(CURDIR)/build/flow
 PLATFORM  := ihp-sg13g2
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
-PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txbf_part/config.mk
+PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/txbf_part/config.mk FILL_CONFIG=$(PART_FILL_CONFIG)
+
+# The partition's fill rules are the platform's without TopMetal2, which
+# belongs to the top's grid over the partition. The platform sets its own
+# rules after the design's settings, so they are named on the command line.
+# The copy is rewritten only when it would change, so that it does not make
+# the final stages run again.
+PART_FILL_CONFIG = $(WORK_HOME)/txbf_part_fill.json
+$(shell mkdir -p $(WORK_HOME) && python3 -c 'import json, os, sys; \
+  rules = json.load(open(sys.argv[1])); rules["layers"].pop("TopMetal2"); \
+  text = json.dumps(rules, indent=2) + "\n"; \
+  os.path.exists(sys.argv[2]) and open(sys.argv[2]).read() == text or open(sys.argv[2], "w").write(text)' \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/fill.json $(PART_FILL_CONFIG))
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hull_txbf/config.mk TXBF_PART_VIEWS=$(PART_VIEW_DIR)
 
 PART_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/base
 TOP_RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/base
 
-# The top reads the partition's views from this stage
+# The final databases of both levels come from their ECO variants
+PART_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/eco
+TOP_ECO_RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/eco
+
+# The top reads the partition's views from this stage, those of the final
+# stage from the ECO variant
 PART_ABSTRACT_SOURCE ?= 6_final
+PART_VIEW_DIR  = $(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),$(PART_ECO_RESULTS),$(PART_RESULTS))
+PART_VIEW_FLOW = $(PART) FLOW_VARIANT=$(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),eco,base)
 stage_of_3_place = place
 stage_of_4_cts   = cts
 stage_of_5_1_grt = grt
@@ -83,8 +102,8 @@ part_abstract: $(PART_VIEW_DIR)/$(PART_ABSTRACT_SOURCE).odb
 # ECO
 # ------------------------------------------------------------------------------
 # The last repair runs on the routed database of each level, as a variant of
-# its own (flow/common/eco.tcl), followed by the flow's fill, report and GDS
-# steps. A failed ECO leaves no 6_final.odb behind.
+# its own (flow/common/eco.tcl), followed by the flow's filler, fill, report
+# and GDS steps. A failed ECO leaves no 6_final.odb behind.
 define run_eco
 	rm -rf $(3)
 	mkdir -p $(3)
@@ -92,7 +111,8 @@ define run_eco
 	cp $(2)/6_final.sdc  $(3)/eco_input.sdc
 	cp $(2)/6_final.spef $(3)/eco_input.spef
 	$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(1) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(1) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endef
 
 .PHONY: part_eco top_eco
@@ -100,8 +120,6 @@ part_eco: $(PART_ECO_RESULTS)/6_final.odb
 
 $(PART_ECO_RESULTS)/6_final.odb: $(PART_RESULTS)/6_final.odb
 	$(call run_eco,$(PART),$(PART_RESULTS),$(PART_ECO_RESULTS))
-
-TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/eco
 
 top_eco: $(TOP_ECO_RESULTS)/6_final.odb
 
@@ -115,9 +133,6 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 # written again only when the database they come from is newer, so that an
 # unchanged partition does not make the top run again. Views of the final
 # stage come from the ECO variant.
-PART_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/eco
-PART_VIEW_DIR    = $(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),$(PART_ECO_RESULTS),$(PART_RESULTS))
-PART_VIEW_FLOW   = $(PART) FLOW_VARIANT=$(if $(filter 6_final,$(PART_ABSTRACT_SOURCE)),eco,base)
 
 PART_VIEWS = $(PART_VIEW_DIR)/txbf_part.lef \
              $(PART_VIEW_DIR)/txbf_part_slow.lib \
@@ -206,7 +221,7 @@ top_timing:
 	$(call report_timing,$(TOP))
 
 # Clock insertion delay, skew and SRAM lead of one stage, each corner in a
-# session of its own
+# session of its own, with the stage's extraction where it has one
 CLOCK_STAGE ?= 4_cts
 
 define report_clocks
@@ -214,7 +229,8 @@ define report_clocks
 	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CORNERS=$$corner \
 	    TXBF_ODB=$(WORK_HOME)/results/$(PLATFORM)/$(2)/base/$(CLOCK_STAGE).odb \
-	    TXBF_SDC=$(WORK_HOME)/results/$(PLATFORM)/$(2)/base/$(CLOCK_STAGE).sdc || exit 1; \
+	    TXBF_SDC=$(WORK_HOME)/results/$(PLATFORM)/$(2)/base/$(CLOCK_STAGE).sdc \
+	    TXBF_SPEF=$(wildcard $(WORK_HOME)/results/$(PLATFORM)/$(2)/base/$(CLOCK_STAGE).spef) || exit 1; \
 	done
 endef
 

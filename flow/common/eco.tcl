@@ -5,8 +5,8 @@
 
 # Run through the flow's 'run' target with FLOW_VARIANT=eco, from copies of
 # the base variant's final database, SDC and extraction named eco_input.*.
-# The result is written as 5_route.odb of the eco variant, whose fill,
-# report and GDS steps the flow then runs as usual.
+# The result is written as 5_2_route.odb of the eco variant, whose filler,
+# fill, report and GDS steps the flow then runs as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 
@@ -41,8 +41,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Fill and decap leave, and come back once the routing is done. The kit's
-# decap cells are spacers, so remove_fillers takes them too.
+# Fill and decap leave, and come back after the routing. The kit's decap
+# cells are spacers, so remove_fillers takes them too.
 remove_fillers
 
 source $::env(FASTROUTE_TCL)
@@ -178,12 +178,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
-# Decap, fill and supplies
+# Decap and supplies
 # ------------------------------------------------------------------------------
+# Fill follows in the flow's own filler step, in a session of its own: in
+# this one the placer's grid predates the decap and fill overlapped it.
 source $::env(TXBF_FLOW)/common/decap.tcl
-filler_placement $::env(FILL_CELLS)
 source $::env(TXBF_FLOW)/common/supplies.tcl
-check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # After
@@ -193,5 +193,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 txbf_eco_figures after
 
-orfs_write_db  $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db  $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -124,3 +124,6 @@ export PRE_DETAIL_ROUTE_TCL   = $(TXBF_FLOW)/common/decap.tcl
 
 # Decap goes in before detailed routing, so the filler step places fill only
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Density fill by the platform's rules, TopMetal2 over the partitions included
+export USE_FILL = 1

@@ -103,3 +103,10 @@ export POST_FILLCELL_TCL      = $(TXBF_FLOW)/common/supplies.tcl
 
 # Decap goes in before detailed routing, so the filler step places fill only
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Density fill
+# ------------------------------------------------------------------------------
+# The Makefile names the fill rules (FILL_CONFIG): the platform's without
+# TopMetal2, which belongs to the top's grid over the partition.
+export USE_FILL = 1
