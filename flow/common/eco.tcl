@@ -115,6 +115,29 @@ utl::info FLW 1100 "ECO: $port_buffers port buffers"
 # The margins cover the difference between the flow's estimates, on which
 # these limits were met before routing, and the extraction.
 repair_design -cap_margin 20 -slew_margin 20
+
+# A buffer still over its capacitance limit on the extraction, where the
+# repair met it on its own estimate of the wire, is made four times larger
+set capacitance_report $::env(REPORTS_DIR)/eco_capacitance.rpt
+report_check_types -max_capacitance -violators > $capacitance_report
+set buffer_sizes {1 2 4 8 16}
+set upsized 0
+set stream [open $capacitance_report]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size]} {
+    continue
+  }
+  set index [expr {min([lsearch $buffer_sizes $size] + 2, [llength $buffer_sizes] - 1)}]
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $buffer_sizes $index]]
+  incr upsized
+}
+close $stream
+utl::info FLW 1102 "ECO: $upsized buffers upsized for capacitance"
+
 repair_timing -hold -hold_margin 0.03
 
 # ------------------------------------------------------------------------------

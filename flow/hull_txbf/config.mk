@@ -122,6 +122,11 @@ export POST_DETAIL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
 export POST_FILLCELL_TCL      = $(TXBF_FLOW)/common/supplies.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(TXBF_FLOW)/common/decap.tcl
 
+# Decap leaves no room for a diode after detailed routing at the top
+# (DPL-0036 on ANTENNA_3). Antennas left by the router are repaired in the
+# ECO stage, which takes the decap out first.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Decap goes in before detailed routing, so the filler step places fill only
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
