@@ -14,7 +14,11 @@ of the global router's congestion report. Area is the share of the core taken
 by cells and macros. Runs part-1 to part-4 and top-1 to top-3 used the flow of
 commit 956b165, runs part-5 to part-7 and top-4 that of commit 6be59a1, and
 runs part-8 to part-10 and top-5 to top-13 that of the commit that adds
-their records. Runs top-5 to top-13 read partition views written from the
+their records. Run part-11 used the flow of commit 90f3b1e, part-11e the ECO
+of commit b184df5 without its capacitance upsizing (which came after it),
+part-12 commit ab48bb5, and top-14 and top-14e commit b12a3e0. The signoff
+figures of part-11, part-11e and top-14e come from ``signoff run`` with its
+own extraction at every corner. Runs top-5 to top-13 read partition views written from the
 tree stage (top-5 to top-9 those of run part-8, top-10 to top-13 those of run
 part-10), so their figures are estimates. Routed slack of runs top-11 to
 top-13 comes from an extraction in a separate session, and their DRC count is
@@ -133,6 +137,36 @@ the detailed router's own.
      - 0
      - not run
      - 50% tree
+   * - `First routed partition <part_first_pass.rst>`_
+     - part-11
+     - txbf_part
+     - final, signoff
+     - +0.270 signoff
+     - 0
+     - -0.039 (signoff, fast)
+     - 0
+     - density only
+     - 51%
+   * - `Repair on the routed partition <part_eco.rst>`_
+     - part-11e
+     - txbf_part
+     - ECO, signoff
+     - +0.334 signoff
+     - 0
+     - +0.007 (signoff, fast)
+     - 0
+     - density only
+     - 51%
+   * - `Channel VDD strap <part_channel_strap.rst>`_
+     - part-12
+     - txbf_part
+     - detailed route, stopped
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
    * - `Abstract from placement <top_abstract.rst>`_
      - top-1
      - hull_txbf
@@ -263,6 +297,26 @@ the detailed router's own.
      - 0
      - 0 (router)
      - 87%
+   * - `First routed and merged top <top_final.rst>`_
+     - top-14
+     - hull_txbf
+     - final
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router)
+     - 87%
+   * - `Top after ECO <top_final.rst>`_
+     - top-14e
+     - hull_txbf
+     - ECO, signoff without drc
+     - met in func, -3.178 in shift
+     - 0 in func
+     - met in func, -1.951 in shift
+     - 0
+     - not run
+     - 87%
 
 The runs of ``signoff`` on the top's function checks are listed below. Run
 fn-1 used the bench of commit 53814cf and run fn-2 that of commit b0cb59f.
@@ -291,22 +345,21 @@ The pictures are drawn by ``make part_image`` and ``make top_image``
 keep-outs grey, supply straps light grey (TopMetal1) and pink (TopMetal2), taps
 green and signal pins red.
 
-The partition of run part-10 after clock tree synthesis:
+The partition of run part-11 after routing:
 
 .. image:: txbf_part_layout.png
 
 The global route of run part-10 (``make part_route_probe``) left no
 overflowing cell, so its congestion map has nothing to mark and is not kept.
 
-The top of run top-3 (1,500 um partitions) after placement:
+The top of run top-14 after routing:
 
 .. image:: hull_txbf_layout.png
 
 3 Not run
 =========
 
-Detailed routing, antenna repair, fill, GDS, DRC, LVS, extraction, IR drop and
-``signoff`` were not run in any of these runs. The top was not taken past
-placement, and on the 1,700 um partitions not past global placement. The
-partition's views for the top are estimates, written from its clock-tree
-stage before routing.
+DRC of the top's merged GDS was not run. Run part-12 was stopped before
+its routing ended, so the channel strap and the repair margins are not yet
+shown in a routed database. Runs up to top-13 read partition views written
+from a tree stage before routing, so their figures are estimates.

@@ -1,6 +1,6 @@
-===============================================
+============================================
 Run part-11e: repair on the routed partition
-===============================================
+============================================
 
 1 Run
 =====
@@ -54,8 +54,18 @@ corner for setup and capacitance, fast corner for hold).
 =========================  ==========  ==========
 Figure                     part-11     part-11e
 =========================  ==========  ==========
-Setup slack (ns)           +0.270      met
-Hold slack (ns)            -0.039      met
+Setup slack (ns)           +0.270      +0.334
+Hold slack (ns)            -0.039      +0.007
 Capacitance misses         24          14
 Ports without a buffer     11          0
+Metal2 global density      12.7%       under 35%
 =========================  ==========  ==========
+
+Sign-off of run part-11e passed 25 groups and failed ir (1.254%, the west
+channel as in run part-11), electrical (the capacitance misses above) and
+drc. Among the DRC rules only density fails: the fill of the platform's rules
+leaves Metal2 to Metal5 under their 35% global density and some 800 um
+windows of Metal2 and Metal3 under 25%, and the partition has no TopMetal2
+(TM2.c), which is the top's layer over it. Every other rule of the deck
+passed. LVS, antennas, routing, slack in every mode and corner, crossings,
+equivalence and the gate-level bench passed. DRC took 58 minutes.

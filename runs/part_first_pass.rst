@@ -1,6 +1,6 @@
-=====================================
+===================================
 Run part-11: first routed partition
-=====================================
+===================================
 
 1 Run
 =====
@@ -75,7 +75,7 @@ The flow's own extraction gave these slacks, and sign-off the second column.
 =====================  ==========  ==========
 Figure                 flow        signoff
 =====================  ==========  ==========
-Setup, slow (ns)       +0.448      met
+Setup, slow (ns)       +0.448      +0.270
 Hold, fast (ns)        -0.032      -0.039
 Routing violations     0           --
 Antenna violations     0           pass

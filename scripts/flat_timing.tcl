@@ -191,13 +191,14 @@ if {$parasitics eq "spef"} {
 
   set section ""
   set drivers {}
+  set missed  [dict create]
   foreach line [split $annotation "\n"] {
     if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
       set section [expr {$partial eq "" ? "missing" : "partial"}]
     } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
       lappend drivers $section $name
-    } elseif {[regexp {^  \S+$} $line] && $section eq "partial"} {
-      continue
+    } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
+      dict lappend missed $name $load
     } elseif {[string trim $line] ne ""} {
       fail "the parasitic annotation report has an unknown line '$line'"
     }
@@ -206,9 +207,28 @@ if {$parasitics eq "spef"} {
     fail "the parasitic annotation report was not understood"
   }
 
-  # Drivers with loads
-  set missing 0
+  # A net that crosses a partition's edge is annotated in two pieces, one
+  # from each level's extraction, and the timer reports the driver's side
+  # as partial. Such a driver counts as annotated when every load that it
+  # reports missing lies on the other side of that edge.
+  proc txbf_copy_of {name} {
+    return [expr {[regexp {^(u_part[0-3])/} $name -> copy] ? $copy : "top"}]
+  }
+  set boundary 0
+  set missing  0
   foreach {section name} $drivers {
+    if {$section eq "partial" && [dict exists $missed $name]} {
+      set crossing 1
+      foreach load [dict get $missed $name] {
+        if {[txbf_copy_of $load] eq [txbf_copy_of $name]} {
+          set crossing 0
+        }
+      }
+      if {$crossing} {
+        incr boundary
+        continue
+      }
+    }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       fail "unannotated driver $name is not in the netlist"
@@ -232,7 +252,7 @@ if {$parasitics eq "spef"} {
   if {$missing > 0} {
     fail "$missing drivers with loads lack parasitics"
   }
-  puts "flat_timing: every driver with a load is annotated"
+  puts "flat_timing: every driver with a load is annotated, $boundary across a partition edge in two pieces"
 }
 
 # ------------------------------------------------------------------------------

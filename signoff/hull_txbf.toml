@@ -181,33 +181,43 @@ driver    = "sg13g2_buf_8"
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_apb_bridge*request_q*"]
+from   = ["u_apb_bridge.request"]
 reason = "the APB request level enters a two-flop synchronizer in the core"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*u_apb_bridge*write_q*", "*u_apb_bridge*address_q*", "*u_apb_bridge*wdata_q*"]
+from   = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_wdata"]
+to     = ["u_registers.*"]
 reason = "address, data and direction are held from before the request rises until the acknowledge is seen, and the core samples them on its synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_registers*acknowledge_q*", "*u_registers*busy_q*"]
+from   = ["u_registers.acknowledge", "u_registers.busy"]
 reason = "acknowledge and busy levels enter a two-flop synchronizer in the APB domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*u_registers*response_data_q*", "*u_registers*response_error_q*"]
+from   = ["u_registers.response_data", "u_registers.response_error"]
 reason = "read data and error are held with the acknowledge and sampled on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_tap*bist_start_level_q*"]
+from   = ["u_tap.bist_start_level"]
 reason = "the TAP's BIST start level enters a two-flop synchronizer in the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_bist_controller*running_q*", "*u_bist_controller*done_q*", "*u_bist_controller*result_q*"]
+from   = ["u_bist_controller.running", "u_bist_controller.done", "u_bist_controller.result"]
 reason = "BIST running, done and fail flags are levels that enter two-flop synchronizers in the TAP"
+
+# The top's chains 34 and 35 end on APB and TAP registers, so scan_out
+# carries their shift data, which only the shift mode reads
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_bridge.apb_prdata", "u_apb_bridge.request_wdata", "u_tap_reset_sync.release_stage2"]
+to     = ["scan_out"]
+modes  = ["func", "capture"]
+reason = "scan_out is read by the tester only while shifting, when every clock comes from the tester's one clock, so no crossing is sampled in these modes"
 
 # A partition is a hardened block here, so its own reset synchronizer is
 # judged at its level and only its pin is seen at this one.
