@@ -9,8 +9,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it, before the design work started. Findings R1 to R13 come from that
 review and S1 to S6 from a second review of the line sequencing, resets and
 memory access. Each finding is listed below with its fix, now part of
-plan.rst and interface.rst, and the test or run that covers it. Runs marked
-planned come with the flow and sign-off.
+plan.rst and interface.rst, and the test or run that covers it. A row marked
+planned names a check that has not yet run, and a row marked open names a
+check that ran and still fails.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +52,8 @@ planned come with the flow and sign-off.
        codes included, and a toggling strobe to the high-voltage pulsers.
      - serious
      - Every code is 0 and the strobe low while ``test_mode`` is 1.
-     - bench ``+test=test_mode`` and the scan shift simulation (planned)
+     - bench ``+test=test_mode``, and the scan shift simulation of the final
+       netlists (codes held at 0 and the strobe low, run top-14e)
    * - R5
      - Pin registers on ``scan_en`` and ``rst_n`` put chain data on the scan
        enable of every flop and on the partition's reset.
@@ -59,8 +61,8 @@ planned come with the flow and sign-off.
      - ``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` are never registered
        at a pin. Each partition synchronizes its own reset, bypassed in test
        mode.
-     - scan shift simulation through every chain of the final netlist
-       (planned)
+     - scan shift simulation through every chain of the final netlists, 36
+       chains passed (run top-14e)
    * - R6
      - A trigger one cycle after a line command fires the elements with the
        previous line's delays and weights.
@@ -90,7 +92,9 @@ planned come with the flow and sign-off.
      - serious
      - The limit at peak is split equally between top and partition, with
        denser TopMetal1 over the top logic and in the partitions.
-     - ``signoff`` ir at both levels (planned)
+     - ``signoff`` ir at both levels. Open: 1.254% at the partition, in its
+       west channel (run part-11e), and 7.244% from the top's taps (run
+       top-14e)
    * - R9
      - A core reset just after a write edge resets the wrapper's address
        inside its hold time and overwrites another line's entry.
@@ -105,7 +109,9 @@ planned come with the flow and sign-off.
      - minor
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
        each with its reason.
-     - ``signoff`` early at both levels in CI (planned)
+     - ``signoff`` early at both levels in CI, and ``signoff`` crossings
+       (passed at the partition, run part-11e; one reset item open at the
+       top, run top-14e)
    * - R11
      - Three elements per engine gives a fractional number of engines, and
        one engine would straddle the two waveform copies.
@@ -119,7 +125,8 @@ planned come with the flow and sign-off.
      - minor
      - Estimates raised to about 30 mW per partition and 130 mW in all, and
        the grids sized for them.
-     - bench ``+test=workload`` activity and ``signoff`` power (planned)
+     - bench ``+test=workload`` activity and ``signoff`` power, 35.9 mW per
+       partition (run part-11e)
    * - R13
      - The SRAM data and mask inputs need more hold at the slow corner than a
        small clock lead covers, so every such pin would need hold buffers.
@@ -128,8 +135,9 @@ planned come with the flow and sign-off.
        hold requirement and the read path.
      - ``flow/common/sram_clock_attach.tcl`` sets the lead from timing (0.84
        to 0.97 ns at the slow corner on the placed partition, hold buffers
-       down from 2,306 to 282). ``signoff`` hold at both corners on the SRAM
-       pins (planned)
+       down from 2,306 to 282). ``signoff`` hold in every mode at every
+       corner passed on the routed partition (run part-11e), which needed 284
+       hold buffers after the tree (2,263 without the lead, run part-10)
    * - S1
      - A line command during a burst loaded new delays and weights into the
        shadows that the running burst was using.
@@ -178,5 +186,6 @@ planned come with the flow and sign-off.
      - bench ``+test=registers``, ``+test=bist_apb``
 
 The register map and the TAP are covered by ``+test=registers`` and
-``+test=tap``. The BIST and TAP simulations on the final netlist, the scan
-shift simulation and the ``signoff`` timing and IR runs are planned.
+``+test=tap``. The BIST and TAP runs of the bench passed on the final flat
+netlist (``make netlist-sim``, run top-14e). The elaboration check of R11 is
+still planned.
