@@ -45,6 +45,15 @@ foreach inst [$block getInsts] {
 # cells are spacers, so remove_fillers takes them too.
 remove_fillers
 
+# Metal fill leaves too, since the router does not see it and rerouted nets
+# ran through it (29 shorts at the top, run top-14e). The flow's fill step
+# after the ECO adds it again.
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+utl::info FLW 1103 "ECO: [llength $fills] metal fill shapes removed"
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
