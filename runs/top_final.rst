@@ -66,15 +66,25 @@ the router reported none, and their cause was not found in this session.
 3 Flat timing
 =============
 
-Flat timing of the functional mode, from sign-off's netlists and per-corner
-extraction of both levels, agreed with sign-off:
+Flat timing (``make flat_timing``, one session for each mode and corner)
+read sign-off's netlists and per-corner extraction of both levels, with the
+partition linked for all four copies. It agreed with sign-off in every
+session. The functional mode passed at both corners, and the test modes
+failed for the cause given above. Slack is in ns.
 
-.. code-block:: text
+=========  ======  =========  ========  ==========================
+Mode       Corner  Setup WNS  Hold WNS  Verdict
+=========  ======  =========  ========  ==========================
+func       slow    +0.612     +0.015    pass
+func       fast    +2.970     +0.031    pass
+shift      slow    -3.178     -1.951    fail
+shift      fast    -2.840     -0.919    fail
+capture    slow    -3.402     +0.015    fail
+capture    fast    -2.915     +0.031    fail
+=========  ======  =========  ========  ==========================
 
-   flat_timing func    slow setup_wns    0.612 setup_tns      0.000 hold_wns    0.015 hold_tns      0.000 crossing_setup_wns    1.803 crossing_hold_wns    0.381 parasitics spef clocks propagated PASS
-   flat_timing shift   slow setup_wns   -3.178 setup_tns     -3.178 hold_wns   -1.951 hold_tns    -94.705 crossing_setup_wns    1.482 crossing_hold_wns    0.381 parasitics spef clocks propagated FAIL
-
-The remaining sessions are in ``build/flat/flat_timing.txt`` of the run.
+Paths that cross a partition edge met setup by at least 1.482 ns and hold by
+0.107 ns in every session.
 
 4 Own checks on the final netlists
 ==================================
