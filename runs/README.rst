@@ -16,7 +16,8 @@ commit 956b165, runs part-5 to part-7 and top-4 that of commit 6be59a1, and
 runs part-8 to part-10 and top-5 to top-13 that of the commit that adds
 their records. Run part-11 used the flow of commit 90f3b1e, part-11e the ECO
 of commit b184df5 without its capacitance upsizing (which came after it),
-part-12 commit ab48bb5, and top-14 and top-14e commit b12a3e0. The signoff
+part-12 commit ab48bb5, top-14 and top-14e commit b12a3e0, and top-14f
+commit 12ba98a. The signoff
 figures of part-11, part-11e and top-14e come from ``signoff run`` with its
 own extraction at every corner. Runs top-5 to top-13 read partition views written from the
 tree stage (top-5 to top-9 those of run part-8, top-10 to top-13 those of run
@@ -316,6 +317,16 @@ the detailed router's own.
      - met in func, -1.951 in shift
      - 0
      - not run
+     - 87%
+   * - `First routed and merged top <top_final.rst>`_
+     - top-14f
+     - hull_txbf
+     - second ECO, signoff routing, antenna and lvs
+     - --
+     - --
+     - --
+     - 0
+     - 0 shorts, not run
      - 87%
 
 The runs of ``signoff`` on the top's function checks are listed below. Run

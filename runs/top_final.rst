@@ -102,7 +102,24 @@ Floorplan check, top                   8 passed, 0 failed
 Floorplan check, partition             11 passed, 0 failed
 =====================================  ==================================
 
-5 Not run
+5 Second ECO
+============
+
+Sign-off's routing check of top-14e named the cause of the LVS shorts:
+
+.. code-block:: text
+
+   fail shorts: 29 shorts: eco_port_buffer_9_net to metal fill on Metal2 at 12.480 1415.950 um, eco_port_buffer_10_net to metal fill on Metal2 at 19.200 1434.300 um ...
+
+The ECO had routed its nets through the base variant's metal fill, which
+the router does not see. The ECO now deletes the fill first (265,862 shapes
+at the top) and the fill step after it adds fill anew. Run top-14f repeated
+the ECO this way. ``signoff run --only routing,antenna,lvs`` then passed
+routing and antennas and found LVS clean but for one open item: the top
+counts the partition clean only once the partition passes a whole sign-off
+run of its own.
+
+6 Not run
 =========
 
 DRC of the top's merged GDS (58 minutes at the partition alone) and the
