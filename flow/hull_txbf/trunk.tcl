@@ -18,6 +18,19 @@ lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 
+# Mean centre of a list of pins in um
+proc txbf_mean_centre {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # One clock buffer at (x, y) in um, driven by a net; returns its output net
 proc txbf_clock_buffer {name input x y} {
   set block [ord::get_db_block]
@@ -103,15 +116,7 @@ foreach iterm $partitions {
 }
 
 # Middle of the logic region's registers
-set logic_x 0.0
-set logic_y 0.0
-foreach iterm $logic_registers {
-  set box [$iterm getBBox]
-  set logic_x [expr {$logic_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set logic_y [expr {$logic_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-set logic_x [expr {$logic_x / [llength $logic_registers]}]
-set logic_y [expr {$logic_y / [llength $logic_registers]}]
+lassign [txbf_mean_centre $logic_registers] logic_x logic_y
 
 set west_taps {}
 set east_taps {}
@@ -163,15 +168,7 @@ if {[llength $edge_registers] > 0} {
   if {[llength $edge_registers] > 8} {
     utl::error FLW 1062 "[llength $edge_registers] registers outside the logic region, a branch drives 8"
   }
-  set edge_x 0.0
-  set edge_y 0.0
-  foreach iterm $edge_registers {
-    set box [$iterm getBBox]
-    set edge_x [expr {$edge_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set edge_y [expr {$edge_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
-  set edge_x [expr {$edge_x / [llength $edge_registers]}]
-  set edge_y [expr {$edge_y / [llength $edge_registers]}]
+  lassign [txbf_mean_centre $edge_registers] edge_x edge_y
 
   # Middle of the channel nearest the registers
   set channel_x $root_x
