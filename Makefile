@@ -312,6 +312,7 @@ clean:
 # ------------------------------------------------------------------------------
 # Own checks and continuous integration
 # ------------------------------------------------------------------------------
+include mk/antenna.mk
 include mk/checks.mk
 include mk/elaboration.mk
 include mk/netsim.mk

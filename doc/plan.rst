@@ -834,5 +834,12 @@ what it does not: a scan shift simulation through every chain with the pulser
 ports held idle, a four-state simulation in which no control output is unknown
 after reset, flat timing across the hierarchy, utilization, channel widths, pin
 sides, the distance of every flop from a spare-cell group, the decap share,
-and the BIST and TAP simulations on the final netlist. design_review.rst lists
+and the BIST and TAP simulations on the final netlist.
+
+The partition's abstract carries no antenna values, so the top's router cannot
+see a long top-level wire on a partition's input. A strict copy of the kit's
+antenna deck, made at run time, therefore checks the top's merged GDS. It
+credits a diode, or a driver's diffusion, to a net only from the layer that
+joins it to the gate, where the kit's deck credits it to every layer. The
+check allows no marker (``make antenna-strict``). design_review.rst lists
 the test or run that covers each review finding.

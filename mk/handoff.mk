@@ -150,6 +150,7 @@ signoff_all:
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,scan_sim,$(MAKE) --no-print-directory scan-sim NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,netlist_sim,$(MAKE) --no-print-directory netlist-sim NETLIST="$(CHECKS_FINAL)")
+	$(call signoff_step,antenna_strict,$(MAKE) --no-print-directory antenna-strict)
 	$(call signoff_step,floorplan_part,$(FLOORPLAN_PART))
 	$(call signoff_step,floorplan_top,$(FLOORPLAN_TOP))
 	$(call signoff_step,flat_timing,$(FLAT_RUN))
