@@ -80,10 +80,18 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# A second round on the same database needs names that the first left free
-proc txbf_free_name {block stem} {
+# A second round on the same database needs names that the first left free.
+# insert_buffer crashed on this hierarchical database, so buffers and their
+# nets are made here.
+proc txbf_add_buffer {block master stem x y} {
   for {set index 0} {[$block findInst "${stem}_$index"] ne "NULL" || [$block findNet "${stem}_${index}_net"] ne "NULL"} {incr index} {}
-  return "${stem}_$index"
+  set buffer [odb::dbInst_create $block $master "${stem}_$index"]
+  set inner  [odb::dbNet_create $block "${stem}_${index}_net"]
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $inner]
 }
 
 # The scan ports were stitched after the flow buffered its ports, so some
@@ -110,18 +118,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # The buffer stands at the pin and the legalizer moves it into the core.
-  # insert_buffer crashed on this hierarchical database, so the buffer and
-  # its net are made here.
-  set name   [txbf_free_name $block eco_port_buffer]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set inner  [odb::dbNet_create $block "${name}_net"]
-  set box    [$bterm getBBox]
+  # The buffer stands at the pin and the legalizer moves it into the core
+  set box [$bterm getBBox]
   lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, round($core_x0 * $dbu)), round($core_x1 * $dbu) - 2000)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, round($core_y0 * $dbu)), round($core_y1 * $dbu) - 4000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  lassign [txbf_add_buffer $block $buffer_master eco_port_buffer $x $y] buffer inner
 
   if {[$bterm getIoType] eq "INPUT"} {
     # Port, buffer, then the logic that the port fed
@@ -138,8 +140,6 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   }
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
   incr port_buffers
 }
 utl::info FLW 1100 "ECO: $port_buffers port buffers"
@@ -187,19 +187,15 @@ foreach line [split [read $stream] "\n"] {
   }
 
   # The driver keeps a short net to the new buffer, which stands at the pin
-  set net    [$iterm getNet]
-  set name   [txbf_free_name $block eco_drive_buffer]
-  set buffer [odb::dbInst_create $block $drive_master $name]
-  set inner  [odb::dbNet_create $block "${name}_net"]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [txbf_add_buffer $block $drive_master eco_drive_buffer $x $y] buffer inner
   $iterm disconnect
   $iterm connect $inner
   [$buffer findITerm A] connect $inner
   [$buffer findITerm X] connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  set box [$iterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
   incr drive_buffers
 }
 close $stream
