@@ -130,12 +130,49 @@ Power              35.9 mW       36.2 mW       36.2 mW
 The drive buffers at the SRAM outputs cost setup slack on the read path,
 which binds: +0.590 ns became +0.245 ns.
 
-7 Not checked
+7 Reproduction
+==============
+
+``make part_eco`` was run once more at commit d940455 (ECO buffers made by
+one procedure, otherwise the flow of part-13e3) in a scratch copy of the
+repository, from part-13's base database and with 8 threads. Both rounds ran
+from the Makefile. Round 1 routed 279 nets again, one more than part-13e2's
+first round, since the spare tie net with a partial extraction was now taken
+in the first round. Round 2 routed 22 nets.
+
+The result was compared with part-13e3 as follows.
+
+=============================  ==========================================
+Item                           Result
+=============================  ==========================================
+Netlist (``6_final.v``)        identical
+Cells and placements (DEF)     identical, decap names in another order
+Routed wires (DEF)             the same segments, 3 nets in another order
+Extraction (``6_final.spef``)  identical but for its header
+=============================  ==========================================
+
+The make target therefore repeats the signed-off partition. Sign-off was not
+run again on the copy.
+
+8 Spare tie net
+===============
+
+Run part-13e's sign-off traced the metal of ``spare_64_low1`` as one piece
+(routing check), while its extraction left the tie cell's output on a node of
+its own with all seven loads on another. The flow's extraction of the base
+database (``6_final.spef`` of part-13) splits the net the same way. Both are
+OpenRCX with the kit's rules. The router wrote the net as 13 wire paths and 10
+vias with no junction between them. They meet only at shared end points.
+Four paths and a via meet at the lower end of the tie's leg (432.00,
+1173.90 um). The extraction seems to lose a join where paths meet only at
+their ends. This was not reduced to a small
+case, and it stands as a fault of the extraction, not of the metal. In
+part-13e3 the rerouted net extracts whole, both in the flow (OpenRCX rerun on
+the final database for this record) and in sign-off, and the ECO reroutes any
+net with a partial extraction.
+
+9 Not checked
 =============
 
-Why the router left ``spare_64_low1`` with wires that the extraction does
-not join, while sign-off's routing check traced no open, was not found; the
-ECO reroutes such nets. The ECO's figures after routing come from
-global-route estimates and are only a guide. ``make part_eco`` runs both
-rounds from the base variant; part-13e3 ran the second round by hand on
-part-13e2, with the same commands.
+The ECO's figures after routing come from global-route estimates and are
+only a guide. Sign-off did not run on the reproduction of section 7.
