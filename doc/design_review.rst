@@ -113,8 +113,7 @@ check that ran and still fails.
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
        each with its reason.
      - ``signoff`` early at both levels in CI, and ``signoff`` crossings
-       (passed at the partition, run part-11e; one reset item open at the
-       top, run top-14e)
+       (passed at both levels, runs part-13e3 and top-16e)
    * - R11
      - Three elements per engine gives a fractional number of engines, and
        one engine would straddle the two waveform copies.
@@ -128,8 +127,8 @@ check that ran and still fails.
      - minor
      - Estimates raised to about 30 mW per partition and 130 mW in all, and
        the grids sized for them.
-     - bench ``+test=workload`` activity and ``signoff`` power, 35.9 mW per
-       partition (run part-11e)
+     - bench ``+test=workload`` activity and ``signoff`` power, 36.2 mW per
+       partition (run part-13e3)
    * - R13
      - The SRAM data and mask inputs need more hold at the slow corner than a
        small clock lead covers, so every such pin would need hold buffers.
@@ -139,8 +138,9 @@ check that ran and still fails.
      - ``flow/common/sram_clock_attach.tcl`` sets the lead from timing (0.84
        to 0.97 ns at the slow corner on the placed partition, hold buffers
        down from 2,306 to 282). ``signoff`` hold in every mode at every
-       corner passed on the routed partition (run part-11e), which needed 284
-       hold buffers after the tree (2,263 without the lead, run part-10)
+       corner passed on the routed partition (runs part-11e and part-13e3).
+       Run part-11e needed 284 hold buffers after the tree (2,263 without
+       the lead, run part-10)
    * - S1
      - A line command during a burst loaded new delays and weights into the
        shadows that the running burst was using.
@@ -190,5 +190,5 @@ check that ran and still fails.
 
 The register map and the TAP are covered by ``+test=registers`` and
 ``+test=tap``. The BIST and TAP runs of the bench passed on the final flat
-netlist (``make netlist-sim``, run top-14e). The elaboration check of R11
+netlist (``make netlist-sim``, runs top-14e and top-16e). The elaboration check of R11
 overrides the datapath's parameter only, not the package's constant.
