@@ -29,7 +29,7 @@ TOP_FILL_CONFIG  = $(WORK_HOME)/hull_txbf_fill.json
 $(shell mkdir -p $(WORK_HOME) && \
   $(FILL_RULES) $(PART_FILL_CONFIG) TopMetal2 && \
   $(FILL_RULES) $(PART_TM2_CONFIG) Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 && \
-  $(FILL_RULES) $(TOP_FILL_CONFIG))
+  $(FILL_RULES) $(TOP_FILL_CONFIG) --metal1-rows)
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hull_txbf/config.mk TXBF_PART_VIEWS=$(PART_VIEW_DIR) FILL_CONFIG=$(TOP_FILL_CONFIG)
 
 PART_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/txbf_part/base

@@ -27,10 +27,27 @@ SPACING = {
     "Metal5":    (1.00,    1.00),
 }
 
-platform_rules, output, *unfilled = sys.argv[1:]
+# The top's west strip holds rows of mostly filler cells, whose only Metal1
+# is their rails, 3.34 um apart. The platform's 2 x 5 um Metal1 shape fits in
+# no row, which left that strip's windows under the 25% local density (run
+# top-16e). With --metal1-rows, Metal1 gets shapes up to 2.4 um high.
+ROW_LONG_SIDES   = [5.0, 3.0, 2.0, 1.0]
+ROW_SHORT_SIDES  = [2.4, 2.0, 1.5, 1.0]
+ROW_METAL1_SPACE = 0.45
+
+arguments = sys.argv[1:]
+metal1_rows = "--metal1-rows" in arguments
+platform_rules, output, *unfilled = [argument for argument in arguments if argument != "--metal1-rows"]
 rules = json.load(open(platform_rules))
 for layer in unfilled:
     rules["layers"].pop(layer)
+
+if metal1_rows:
+    shape = rules["layers"]["Metal1"]["non-opc"]
+    shape["width"]  = ROW_LONG_SIDES
+    shape["height"] = ROW_SHORT_SIDES
+    shape["space_to_fill"]     = ROW_METAL1_SPACE
+    shape["space_to_non_fill"] = ROW_METAL1_SPACE
 
 for layer, (to_fill, to_other) in SPACING.items():
     if layer not in rules["layers"]:
