@@ -137,8 +137,10 @@ FLAT_RUN       = $(MAKE) --no-print-directory flat_timing FLAT_FROM=signoff FLAT
 # is a recipe line of its own, so that 'make -n' starts no sign-off run.
 signoff_step = echo "==== $(1)"; if ( $(2) ) > $(SIGNOFF_ALL_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; tail -n 12 $(SIGNOFF_ALL_DIR)/$(1).log; printf '%-16s %s\n' $(1) $$result >> $(SIGNOFF_ALL_DIR)/summary.txt
 
-# Sign-off of level $(1), which passes on its verdict line alone
-signoff_level = signoff run signoff/$(1).toml; tail -n 1 $(SIGNOFF_ALL_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
+# Sign-off of level $(1), which passes on its verdict line alone. A release
+# build gives SIGNOFF_FLAGS = --release.
+SIGNOFF_FLAGS ?=
+signoff_level = signoff run $(SIGNOFF_FLAGS) signoff/$(1).toml; tail -n 1 $(SIGNOFF_ALL_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
 .PHONY: signoff_all
 signoff_all:

@@ -62,6 +62,8 @@ ir_drop_pct = 0.8
 
 [power]
 corner = "slow_1p08V_125C"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [routing]
 top_layer = "TopMetal1"
@@ -81,3 +83,7 @@ max = 14
 [[goal]]
 figure = "bench_trigger_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10200000

@@ -22,6 +22,8 @@ ir_drop_pct = 0.8
 
 [power]
 corner = "slow_1p08V_125C"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [routing]
 top_layer = "Metal5"
@@ -29,3 +31,7 @@ top_supply_layer = "TopMetal1"
 
 [decks]
 density = true
+
+[[goal]]
+figure = "die_area_um2"
+max = 2250000

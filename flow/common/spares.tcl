@@ -126,13 +126,32 @@ proc txbf_spare_site {master x y} {
 # ------------------------------------------------------------------------------
 # Flops
 # ------------------------------------------------------------------------------
+# A flop that global placement left over a hardened block is legalized out
+# of it, so it counts at the nearest point of the block's edge. At the top
+# the sequencer's fire flop stood 180 um inside u_part0, where no spare
+# group can go.
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+
 set flops {}
 set points {}
 foreach inst [$block getInsts] {
   if {[regexp $flop_pattern [[$inst getMaster] getName]] && [$inst isPlaced] &&
       ![string match spare_* [$inst getName]]} {
+    lassign [txbf_spare_centre $inst] x y
+    foreach box $blocks {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set edges [list [list [expr {$x - [$box xMin]}] [$box xMin] $y] [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
+                        [list [expr {$y - [$box yMin]}] $x [$box yMin]] [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+      }
+    }
     lappend flops $inst
-    lappend points [txbf_spare_centre $inst]
+    lappend points [list $x $y]
   }
 }
 if {[llength $flops] == 0} {
@@ -327,7 +346,11 @@ for {set round 0} {1} {incr round} {
     break
   }
   if {$round >= 200} {
-    utl::error FLW 1042 "[llength $uncovered] flops are still over [expr {$::txbf_spare_reach / $dbu}] um from a spare group"
+    lassign [lindex $uncovered 0] x y
+    set first [lindex $flops [lsearch -exact $points [lindex $uncovered 0]]]
+    utl::error FLW 1042 [format "%d flops are still over %.0f um from a spare group, the first %s at (%.1f, %.1f) um, the last group at (%.1f, %.1f) um" \
+      [llength $uncovered] [expr {$::txbf_spare_reach / $dbu}] [$first getName] [expr {$x / $dbu}] [expr {$y / $dbu}] \
+      [expr {[lindex $centres end 0] / $dbu}] [expr {[lindex $centres end 1] / $dbu}]]
   }
   lassign [txbf_spare_group $groups {*}[lindex $uncovered 0] $flops $points $tie_low $tie_high $tie_fanout] count cx cy
   lappend centres [list $cx $cy]

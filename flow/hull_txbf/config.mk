@@ -51,10 +51,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 # Four partitions of 1,700 um in a row with 30 um channels, the top's own
-# logic (350 um) to the west, a north band of about 87 um for the broadcast
-# buses and the clock trunk, and a south band for the pulser stage.
-export DIE_AREA  = 0 0 7300.80 1440.18
-export CORE_AREA = 4.80 3.78 7296.00 1436.40
+# logic region (146 um up to the first partition's keep-out) to the west, a
+# north band of about 87 um for the broadcast buses and the clock trunk, and
+# a south band for the pulser stage.
+export DIE_AREA  = 0 0 7070.40 1440.18
+export CORE_AREA = 4.80 3.78 7065.60 1436.40
 
 export MAKE_TRACKS        = $(TXBF_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL      = $(TXBF_FLOW)/common/fastroute.tcl

@@ -112,6 +112,25 @@ foreach net [$block getNets] {
 utl::info FLW 1082 "Broadcast heads: $heads buffers in the north band"
 
 # ------------------------------------------------------------------------------
+# Core reset synchronizer
+# ------------------------------------------------------------------------------
+# The rst_n port buffer stands in the middle of the north band, and global
+# placement drew the synchronizer between it and the region's registers,
+# 1,100 um east into u_part0. Its cells stand in the region's north-east
+# corner instead, beside the broadcast heads that its output reaches.
+set sync_x [expr {(([$first_box xMin] - 20 * $dbu) / $site_width) * $site_width}]
+set sync_y [expr {([$first_box yMax] / $row_height - 4) * $row_height}]
+set synchronizer 0
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync/* [$inst getName]]} {
+    $inst setLocation $sync_x [expr {$sync_y - ($synchronizer % 8) * $row_height}]
+    $inst setPlacementStatus FIRM
+    incr synchronizer
+  }
+}
+utl::info FLW 1084 "Core reset synchronizer: $synchronizer cells in the region's north-east corner"
+
+# ------------------------------------------------------------------------------
 # Partition scan ports
 # ------------------------------------------------------------------------------
 # The port buffers of the partitions' chains stand in the north band,

@@ -39,7 +39,9 @@ set partition_master [[ord::get_db] findMaster txbf_part]
 set partition_width  [expr {[$partition_master getWidth]  / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 
-set top_logic_width 350.0
+# The top's cells of run top-18e2 (98,386 um2, band repeaters and output
+# stage included) fill the logic region to 47% over the core's height.
+set top_logic_width 119.52
 set channel         [expr {62 * $site_width}]
 set south_band      [expr {7 * $row_height}]
 set pitch           [expr {$partition_width + $channel}]

@@ -79,8 +79,10 @@ if {[llength $partitions] != 4} {
   utl::error FLW 1060 "Expected 4 partition clock pins on clk, found [llength $partitions]"
 }
 
-# Registers west of u_part0 form the logic region, the rest stand at the edges
-set logic_edge [[[[lindex $partitions 0] getInst] getBBox] xMin]
+# Registers up to 60 um east of u_part0's west edge form the logic region,
+# the rest stand at the edges. The legalizer moves a few of the region's
+# north-east registers into the band above u_part0.
+set logic_edge [expr {[[[[lindex $partitions 0] getInst] getBBox] xMin] + 60 * $dbu}]
 set logic_registers {}
 set edge_registers  {}
 foreach iterm $registers {

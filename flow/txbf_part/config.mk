@@ -97,6 +97,11 @@ export SKIP_REPORT_METRICS    = 1
 # placed, so they are applied again before routing to close the macros.
 export PRE_GLOBAL_ROUTE_TCL   = $(TXBF_FLOW)/common/fastroute.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(TXBF_FLOW)/common/decap.tcl
+
+# One antenna round after the first pass of detailed routing. Each round
+# reruns the router's first passes (five took 42 min in run part-14), and the
+# ECO repairs the antennas that are left.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export POST_GLOBAL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
 export POST_DETAIL_ROUTE_TCL  = $(TXBF_FLOW)/common/supplies.tcl
 export POST_FILLCELL_TCL      = $(TXBF_FLOW)/common/supplies.tcl

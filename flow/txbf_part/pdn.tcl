@@ -19,18 +19,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 # The partition is fed from its north edge only, through the TopMetal1 straps,
-# which are its supply pins. At about 30 mW the drop along them stays near
-# 4 mV with 5 um straps at a 75 um pitch per net, against 0.8% of the supply
-# for the whole partition.
+# which are its supply pins. At the peak load of 57 mW, 5 um straps dropped
+# 6.5 mV from the north edge to the south rows, two thirds of the worst drop
+# (run part-14e). Straps of 14 um at a 75 um pitch per net take that part to
+# about 2.5 mV. The top's analysis also counts this strap resistance.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
-add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.00 -pitch 75.00 -offset 18.00
+add_pdn_stripe -grid core -layer Metal1    -width 0.44  -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 14.00 -pitch 75.00 -offset 18.00
 
 # The rows of the west channel beside the line tables end at the column, and
 # the first VDD strap lies over the macros. A VDD strap of its own over the
-# channel feeds them: without it their drop reached 1.25% (run part-11).
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.00 -pitch 1000.00 -offset 25.70 \
+# channel feeds them: without it their drop reached 1.25% (run part-11). It
+# stands 5.2 um east of the first VSS strap, inside the channel rows.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.00 -pitch 1000.00 -offset 31.70 \
   -number_of_straps 1 -nets VDD
 
 # Rails reach TopMetal1 through via stacks two cuts wide, so that Metal2 and
