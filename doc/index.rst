@@ -20,3 +20,6 @@ Its documents are listed below.
      - datapath arithmetic, loop coefficients and stability
    * - design_review.rst
      - review findings with their fixes and the tests that cover them
+   * - integration.rst
+     - outline, pins, views, supply taps and drop, clocks, port budgets,
+       resets, test interface and layers for the chip that places the block

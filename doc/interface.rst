@@ -158,8 +158,10 @@ and the pin sides in plan.rst, section 8.3. The ports are listed below.
      - high in each cycle in which the codes may change (registered)
 
 The timing budgets of the ports are listed below. They are measured from the
-clock pin of the block. Inputs are driven by an sg13g2_buf_2, and every output
-drives 20 fF.
+clock edge at the block's registers, taken at the mean clock arrival of the
+domain's registers, so the block's clock insertion delay is not part of them
+(integration.rst, section 4.2). Inputs are driven by an sg13g2_buf_2, and every
+output drives 20 fF.
 
 .. list-table::
    :header-rows: 1

@@ -530,7 +530,7 @@ below.
      - about 1,700 x 1,320
      - five SRAMs and the partition's cells, 52% utilization
    * - top logic
-     - about 350 x 1,320
+     - about 146 x 1,430
      - APB bridge, registers, sequencer, BIST controller, TAP, synchronizers
    * - north band
      - about 6,920 x 87
@@ -542,8 +542,8 @@ below.
      - 30 wide
      - readback chain and repeaters
    * - die
-     - about 7,300 x 1,440
-     - aspect ratio 5.1 : 1
+     - 7,070.4 x 1,440.18
+     - aspect ratio 4.9 : 1, 10.18 mm2
 
 The main sizes follow from the contents.
 
@@ -557,8 +557,12 @@ The main sizes follow from the contents.
   more macro height at the south edge. This leaves 700 um of open core between
   table 2 and the waveform copies on the west side and 1,070 um on the east
   side, which the element logic needs at 52%.
-* Top logic width. About 216,000 um2 of cells at 52% over the partition height
-  need 350 um.
+* Top logic width. The top's cells of run top-18e2 take 98,386 um2, the band
+  repeaters, the output stage and the port diodes included. At 52% over the
+  core's height of 1,433 um they need 132 um. The region runs from the core's
+  west edge to the first partition's keep-out, 145.5 um, so every top cell
+  could stand in it at 47%. The first outline sized it at 350 um from the
+  estimate of 216,000 um2, which left its south half empty.
 * North band height. The partition ports on the north edge give about 95 nets
   that run east-west (configuration bus 49, sequencer bus 21, BIST bus 17,
   ready 4, and the reset and test controls). The band is sized for about 140,
@@ -568,8 +572,9 @@ The main sizes follow from the contents.
   tracks, which leaves room for the repeaters' detours.
 * South band height. The output stage is a gate per code bit (96) plus the
   strobe's buffers, which fit in six rows of 3.78 um.
-* Die width. 350 um of top logic, four partitions, and four channels of 30 um
-  give 7,270 um, and the core margin makes it 7,300 um.
+* Die width. 119.5 um of top logic ahead of the first channel, four
+  partitions, four channels of 29.76 um and the 21.5 um strip east of the last
+  partition give 7,061 um, and the core margins make it 7,070.4 um.
 * Die height. 1,320 + 87 + 25 um gives 1,432 um, and the margins for the
   pins and the supply taps make it 1,440 um.
 
@@ -706,7 +711,7 @@ in every mode.
 10.1 Grid
 ---------
 
-The partition grid has Metal1 rails and vertical TopMetal1 straps of 5 um at
+The partition grid has Metal1 rails and vertical TopMetal1 straps of 14 um at
 a pitch of 75 um per net, with the partition's supply pins on TopMetal1. The
 rails reach TopMetal1 through via stacks two cuts wide. Horizontal Metal5
 straps of 2 um every 20 um run over every macro and cross its Metal4 supply
@@ -735,10 +740,12 @@ its abstract's TopMetal2 obstruction ends there too.
 --------------
 
 The limit is a static drop of 2% per rail at 1.25 times peak load. Peak load is
-the workload run of the testbench: all 32 elements at full weight, bursts of
-the longest length, triggers at the shortest interval that ``line_ready``
-allows, and APB writing the line tables throughout. The budget is derived
-below.
+the power of the testbench's workload run from its first accepted trigger to
+the end of its last burst (its ``peak_start_ns`` and ``peak_end_ns``). In that
+window all 32 elements send full-weight bursts of the longest length at the
+shortest interval that ``line_ready`` allows, while APB writes the next line
+table. The bring-up and the waveform load before it draw less, so the average
+over the whole run is no peak figure. The budget is derived below.
 
 .. list-table::
    :header-rows: 1
@@ -768,19 +775,21 @@ where the pulser outputs and the loop engines crowd. At the slow corner of
 1.08 V each share is 8.6 mV.
 
 A strap fed at one end and loaded evenly along its length drops I R / 2 at the
-far end. Spread evenly over the partition's width, about 30 mW per partition
-(section 11) is 27.8 mA per rail. TopMetal1 has about 18 mOhm per square, and
-the straps run 1,320 um to the south edge. The drop of the TopMetal1 straps is
-then about 0.22 mV divided by their density per rail. At the platform's default
-of 2.2 um every 75.6 um (2.9%) it would take 7.6 mV, four fifths of the
-partition's share, before the vias, the Metal5 straps and the uneven current
-of the south rows. The partition therefore uses TopMetal1 straps of about 10%
-density per rail, which brings their part to about 2 mV. TopMetal1 carries no
-partition signals, so the density costs no routing. The top's own logic draws
-about 12 mW over a width of 350 um, which gives about 12 mV at the default
-density and needs the same denser TopMetal1 over the top logic region. These
-are estimates. The ``signoff`` IR check at both levels, with the workload's
-power and the real taps, decides.
+far end. At the peak load of one partition, 57.3 mW (section 11), each rail
+carries 53 mA. Sign-off takes TopMetal1 at 21 mOhm per square, and the straps
+run 1,300 um to the south edge. The drop along the straps is then about
+0.4 mV divided by their density per rail. Straps of 5 um every 75 um (6.7%)
+dropped 6.5 mV there, two thirds of the worst drop of 0.95% (run part-14e at
+the peak window). The partition therefore uses straps of 14 um every 75 um
+(18.7% per rail), which brings that part to about 2.3 mV. TopMetal1 carries no
+partition signals, so the density costs no routing.
+
+The top's analysis feeds each partition through its LEF supply pins, which
+are these straps, from the top's feeds at their north ends. The top's drop
+therefore holds the partition's strap resistance once more, and the wider
+straps lower both levels. The top's own logic draws about 5 mW at the peak.
+The ``signoff`` IR check at both levels, with the workload's power in the peak
+window and the real taps, decides.
 
 
 11 Estimates

@@ -73,13 +73,23 @@ flat_timing:
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each level's final layout, abstract, timing views, netlists, parasitics and
-# constraints. The flow writes a level's Liberty in one session per corner,
-# since with several corners loaded the fast view gets the slow corner's
-# clock-to-output. Each library gets its corner's name, as the partition's
-# do. The parasitics are the flow's own extraction, one for every corner.
+# Each level's filled GDS, abstract, Liberty, netlists and mode constraints,
+# with the parasitics, LVS netlist and reports of its sign-off run, the flat
+# timing summary and the netlist runs, listed in build/views/MANIFEST.txt.
+# Nothing is rebuilt. scripts/views_manifest.py stops the target on a missing
+# part or one of another run than the database. It compares each database
+# file, abstract and mode SDC with the hashes of sign-off's inputs, each
+# netlist with the instances of sign-off's layout export, and each netlist run
+# with the netlists recorded in its simulator build. The flat summary and the
+# transcripts of make signoff_all record none, so they must be newer than the
+# files they read. A set without MANIFEST.txt is not for hand-off.
+#
+# The flow writes the top's Liberty in one session per corner, since with
+# several corners loaded the fast view gets the slow corner's clock-to-output.
+# Each library gets its corner's name, as the partition's do.
 VIEWS_DIR     = build/views
 VIEWS_CORNERS = fast typ slow
+VIEWS_CHECK   = python3 scripts/views_manifest.py --views $(VIEWS_DIR) --flat-sessions $(FLAT_SESSIONS)
 
 # The partition's abstract must come from its final stage. The flow's log
 # of its last abstract session names the database that was loaded.
@@ -87,35 +97,32 @@ PART_ABSTRACT_LOG = $(WORK_HOME)/logs/$(PLATFORM)/txbf_part/eco/generate_abstrac
 abstract_from_final = grep -q '^load_design 6_final.odb' $(PART_ABSTRACT_LOG) || \
   { echo "$(1): the partition's abstract is not from 6_final, run 'make part_abstract'"; exit 1; }
 
-# Copy the views of level $(1) from results folder $(2)
-define copy_views
-	rm -rf $(VIEWS_DIR)/$(1)
-	mkdir -p $(VIEWS_DIR)/$(1)/sdc
-	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-	cp $(2)/$(1).lef $(VIEWS_DIR)/$(1)/$(1).lef
-	for corner in $(VIEWS_CORNERS); do \
-	  cp $(2)/$(1)_$$corner.lib $(VIEWS_DIR)/$(1)/$(1)_$$corner.lib || exit 1; \
-	done
-	cp $(2)/6_final.v $(VIEWS_DIR)/$(1)/$(1).v
+# Power-pin netlist of level $(1) from results folder $(2), with every
+# physical cell of the database
+define power_netlist
 	printf 'read_db %s\nwrite_verilog -include_pwr_gnd %s\n' $(2)/6_final.odb $(VIEWS_DIR)/$(1)/$(1)_power.v | \
-	  openroad -no_init -no_splash -threads 1 > $(VIEWS_DIR)/$(1)/power_netlist.log 2>&1
-	test -s $(VIEWS_DIR)/$(1)/$(1)_power.v || { cat $(VIEWS_DIR)/$(1)/power_netlist.log; exit 1; }
-	cp $(2)/6_final.spef $(VIEWS_DIR)/$(1)/$(1).spef
-	cp $(2)/6_final.sdc $(VIEWS_DIR)/$(1)/$(1).sdc
-	cp constraints/$(1)/*.sdc $(VIEWS_DIR)/$(1)/sdc/
+	  openroad -no_init -no_splash -threads 1 > $(WORK_HOME)/logs/$(PLATFORM)/$(1)/eco/power_netlist.log 2>&1
+	test -s $(VIEWS_DIR)/$(1)/$(1)_power.v || { cat $(WORK_HOME)/logs/$(PLATFORM)/$(1)/eco/power_netlist.log; exit 1; }
 endef
 
-# Both levels are taken as built, from their ECO variants.
+# The sources are checked once before the top's abstract is written, so
+# that a stale or missing part stops the target at once
 .PHONY: views
 views:
+	rm -rf $(VIEWS_DIR)
 	$(call abstract_from_final,views)
+	$(VIEWS_CHECK) --check
+
 	for corner in $(VIEWS_CORNERS); do \
 	  $(TOP) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
 	  sed -i "s/^library (hull_txbf)/library (hull_txbf_$$corner)/" $(TOP_ECO_RESULTS)/hull_txbf_$$corner.lib; \
 	done
-	$(call copy_views,txbf_part,$(PART_ECO_RESULTS))
-	$(call copy_views,hull_txbf,$(TOP_ECO_RESULTS))
-	ls -l $(VIEWS_DIR)/txbf_part $(VIEWS_DIR)/hull_txbf
+
+	mkdir -p $(VIEWS_DIR)/txbf_part $(VIEWS_DIR)/hull_txbf
+	$(call power_netlist,txbf_part,$(PART_ECO_RESULTS))
+	$(call power_netlist,hull_txbf,$(TOP_ECO_RESULTS))
+
+	$(VIEWS_CHECK)
 
 # ------------------------------------------------------------------------------
 # Full sign-off run

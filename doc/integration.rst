@@ -1,0 +1,851 @@
+===========================
+hull-txbf Integration Notes
+===========================
+
+1 Outline and Pins
+==================
+
+1.1 Outline
+-----------
+
+``hull_txbf`` is placed on the chip as one hard block, a strip between the
+pulser array to the south and the receive front end to the north. Its own
+logic stands at the west end, followed by the four partitions ``u_part0`` to
+``u_part3`` in a row. Every signal pin is on the north or the south edge, and
+the supply enters at ten taps near the north edge. The function of the ports
+and registers is specified in interface.rst, and the clocks, resets and
+floorplan in plan.rst.
+
+The regions of the outline are listed below, in um from the south-west corner
+of the die. They are set by the floorplan scripts, not by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Region
+     - x
+     - y
+     - Size
+   * - die
+     - 0 to 7,070.40
+     - 0 to 1,440.18
+     - 7,070.40 x 1,440.18
+   * - core
+     - 4.80 to 7,065.60
+     - 3.78 to 1,436.40
+     - 7,060.80 x 1,432.62
+   * - top logic region
+     - 4.80 to 150.30
+     - 3.78 to 1,436.40
+     - 145.50 wide, up to the keep-out of ``u_part0``
+   * - ``u_part0`` to ``u_part3``
+     - from 154.08, 1,884.00, 3,613.92 and 5,343.84
+     - from 30.24
+     - 1,700.16 x 1,319.22 each, R0
+   * - channels
+     - between the partitions
+     - 30.24 to 1,349.46
+     - 29.76 wide
+   * - north band
+     - 150.30 to 7,065.60
+     - 1,349.46 to 1,436.40
+     - 86.94 high
+   * - south band
+     - 150.30 to 7,065.60
+     - 3.78 to 30.24
+     - 26.46 high
+   * - east strip
+     - 7,044.00 to 7,065.60
+     - 3.78 to 1,436.40
+     - 21.60 wide
+
+1.2 North Edge
+--------------
+
+Every signal pin is a 0.30 x 1.00 um rectangle on Metal4 at the die edge, on
+a 0.48 um grid. The north edge holds 179 pins, the south edge 97, and the east
+and west edges none. The positions below are those that the floorplan script
+gives on this outline, before the final top run.
+
+The groups of the north edge are listed below from west to east. Within a
+group the pins follow the order given, and a chain's ``scan_in`` always stands
+just west of its ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Group
+     - Pins in order
+     - x of first and last (um)
+   * - top chains
+     - ``scan_in[32]``, ``scan_out[32]`` to ``scan_in[35]``, ``scan_out[35]``
+     - 10.56 to 18.72
+   * - line control
+     - ``trig``, ``line_valid``, ``line_index[0]`` to ``[7]``, ``line_ready``
+     - 20.16 to 31.68
+   * - APB
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[0]`` to ``[15]``, ``apb_pwdata[0]`` to ``[31]``,
+       ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
+     - 33.12 to 133.92
+   * - JTAG
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - 134.88 to 139.68
+   * - ``u_part0`` chains
+     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``, ``scan_out[7]``
+     - 1,720.32 to 1,840.32
+   * - ``u_part1`` chains and the clock group
+     - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[15]``, ``scan_out[15]``,
+       with ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` among them
+     - 3,450.24 to 3,570.24
+   * - ``u_part2`` chains
+     - ``scan_in[16]``, ``scan_out[16]`` to ``scan_in[23]``, ``scan_out[23]``
+     - 5,180.16 to 5,300.16
+   * - ``u_part3`` chains
+     - ``scan_in[24]``, ``scan_out[24]`` to ``scan_in[31]``, ``scan_out[31]``
+     - 6,910.08 to 7,030.08
+
+The 111 pins of the top's own ports stand over its logic region at a mean
+pitch of 1.17 um, so neighbours are 0.96 or 1.44 um apart. Each partition's
+chains lie straight above its own scan pins, about 8 um apart.
+
+``clk`` enters at the middle of the north edge, at x = 3,535.20 um. ``rst_n``,
+``scan_en`` and ``test_mode`` follow it at 10 um steps (3,545.28, 3,555.36
+and 3,565.44 um), since they reach every partition. On this outline the group
+falls among the chain pins of ``u_part1``. ``clk`` lies between
+``scan_in[13]`` and ``scan_out[13]``, ``rst_n`` between ``scan_out[13]`` and
+``scan_in[14]``, ``scan_en`` between ``scan_out[14]`` and ``scan_in[15]``, and
+``test_mode`` between ``scan_in[15]`` and ``scan_out[15]``.
+
+1.3 South Edge
+--------------
+
+The pulser codes stand straight below each partition's code pins, in element
+order from west to east. Element e drives bits 3e + 2 to 3e, and neighbouring
+bits are about 4.2 um apart. The groups of the south edge are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Group
+     - Pins in order
+     - x of first and last (um)
+   * - ``u_part0`` codes
+     - ``pulse_code[0]`` to ``[23]``
+     - 955.68 to 1,052.64
+   * - ``u_part1`` codes
+     - ``pulse_code[24]`` to ``[47]``
+     - 2,685.60 to 2,782.56
+   * - strobe
+     - ``pulse_strobe``, below the middle of the channel between ``u_part1``
+       and ``u_part2``
+     - 3,599.04
+   * - ``u_part2`` codes
+     - ``pulse_code[48]`` to ``[71]``
+     - 4,415.52 to 4,512.48
+   * - ``u_part3`` codes
+     - ``pulse_code[72]`` to ``[95]``
+     - 6,145.44 to 6,242.40
+
+
+2 Views
+=======
+
+``make views`` writes the hand-off views of both levels into ``build/views``,
+one folder per level. The chip needs the folder ``hull_txbf``. The folder
+``txbf_part`` holds the same set for the partition, which a flat timing run
+reads once for each of the four instances. The files of a level are listed
+below for ``hull_txbf``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - ``hull_txbf.gds``
+     - final layout, filled, with the partitions and the SRAMs merged
+     - all
+   * - ``hull_txbf.lef``
+     - abstract with pins, taps and obstructions (section 8)
+     - all
+   * - ``hull_txbf_slow.lib``
+     - timing model, library ``hull_txbf_slow``
+     - slow, 1.08 V, 125 C
+   * - ``hull_txbf_typ.lib``
+     - timing model, library ``hull_txbf_typ``
+     - typical, 1.20 V, 25 C
+   * - ``hull_txbf_fast.lib``
+     - timing model, library ``hull_txbf_fast``
+     - fast, 1.32 V, -40 C
+   * - ``hull_txbf.v``
+     - final netlist, partitions as instances of ``txbf_part``
+     - all
+   * - ``hull_txbf_power.v``
+     - final netlist with supply connections
+     - all
+   * - ``hull_txbf.spef``
+     - the flow's extraction of the final database, nominal RC
+     - all
+   * - ``hull_txbf.sdc``
+     - the flow's final constraints, with every reference register written
+       out
+     - functional, test controls free
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``
+     - sign-off constraints of each mode, with ``flow.sdc`` and ``test.sdc``
+       that they read
+     - ``func``, ``shift``, ``capture``
+
+Each timing model is written from the routed database with propagated clocks,
+in a session of its own corner. The SRAM inside is timed at the fast corner by
+the kit's model at -55 C.
+
+The views hold one extraction for every corner. Sign-off extracts each level
+once per corner, with maximum RC at the slow corner and minimum RC at the fast
+corner, into ``build/signoff/NAME/parasitics`` (``slow_1p08V_125C.spef``,
+``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``). Those are the parasitics
+on which the block was signed off and which flat timing reads.
+
+The mode constraints read ``/opt/signoff/sdc.tcl`` from the sign-off
+installation, which places every port budget on a register clock pin
+(section 5.1). A tool without that file can read ``hull_txbf.sdc`` instead.
+
+
+3 Supply
+========
+
+3.1 Taps
+--------
+
+The block has one supply, VDD and VSS. Each rail has five taps, 20 x 20 um
+pins on TopMetal2 at the centres of five equal sections of the strip. The
+taps are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Pins
+     - x of the centres (um)
+     - y (um)
+   * - ``VDD_tap0`` to ``VDD_tap4``
+     - 707.04, 2,121.12, 3,535.20, 4,949.28, 6,363.36
+     - 1,401.86 to 1,421.86
+   * - ``VSS_tap0`` to ``VSS_tap4``
+     - the same
+     - 1,379.86 to 1,399.86
+
+Each tap lies on the upper row of the top's TopMetal2 trunk. The VDD row runs
+from x = 36.80 to 7,042.80 um and the VSS row, south of it, from 11.80 to
+7,065.60 um. Between the VDD row and the north edge stands a row of
+TopMetal2 fill at y = 1,428.76 to 1,433.76 um (run top-18e2). Inside the
+block the lower trunk row meets the partitions' TopMetal1 straps, 14 um wide
+at a pitch of 75 um per net, and every partition strap is fed from the upper
+row (plan.rst, section 10.1).
+
+3.2 Current
+-----------
+
+Peak load is the peak window of the testbench's workload run, from 272,384 to
+336,182 ns, with all 32 elements at full weight and APB writing the line
+tables. The power at the slow corner and the current of each rail at 1.08 V
+are listed below. Each figure comes from sign-off's power check over that
+window on the database of the run named, ahead of the final runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+     - Source
+   * - one partition
+     - 57.3
+     - 53.1
+     - part-14e
+   * - top's own cells
+     - 5.1
+     - 4.7
+     - top-18e2
+   * - whole block, peak
+     - 234
+     - 217
+     - four partitions and the top
+   * - whole block, 1.25 times peak
+     - 293
+     - 271
+     - load of the IR limit
+
+The share of each tap was not analysed. Spread evenly, a tap carries 43 mA at
+peak. The sign-off runs of part-14e and top-18e2 took the power over the
+whole workload (36.2 mW a partition), where the limits now take the peak
+window.
+
+3.3 Drop
+--------
+
+The requirement allows a static drop of 2% per rail at 1.25 times peak load,
+which is 1.6% at peak because the drop is linear in current. The share of
+each level at peak is listed below, as a part of the slow corner's supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Path
+     - Share
+     - Drop (mV)
+   * - taps to the partitions' north edges and to the top's own cells
+     - 0.8%
+     - 8.64
+   * - a partition's north edge to its worst cell
+     - 0.8%
+     - 8.64
+   * - the chip's grid up to the taps
+     - none
+     - none
+
+Both levels are signed off with ideal taps. The top is fed at its ten tap
+points with nothing in front of them, and each partition at the north ends of
+its straps. The block therefore assumes that every tap of a rail sits at the
+corner's supply voltage, all five at the same voltage. The whole 2% is spent
+inside the block, so the drop of the chip's grid up to the taps, and any
+difference between the taps of one rail, is not covered by it. The chip must
+budget that drop separately, on top of the block's.
+
+The drops measured so far are listed below in the same terms. The rows at
+peak come from sign-off's drop analysis of the databases named, with the
+power of the peak window. The rows with 14 um straps are estimates, made on
+copies of those databases with the strap shapes widened and the old via
+stacks, placement and power kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 14 22
+
+   * - Load and grid
+     - VDD
+     - VSS
+     - Source
+   * - partition, workload average, 5 um straps
+     - 0.55%
+     - 0.66%
+     - part-14e sign-off
+   * - partition, peak, 5 um straps
+     - 0.80%
+     - 0.95%
+     - part-14e
+   * - partition, peak, 14 um straps
+     - 0.48%
+     - 0.54%
+     - part-14e, estimate
+   * - top, workload average, 5 um straps
+     - 0.62%
+     - 0.55%
+     - top-18e2 sign-off
+   * - top, peak, 5 um straps
+     - 0.99%
+     - 0.87%
+     - top-18e2
+   * - top, peak, 14 um straps
+     - 0.61%
+     - 0.49%
+     - top-18e2, estimate
+
+The top's analysis feeds each partition through its supply pins, which are its
+TopMetal1 straps, from their north ends, so the top's figure counts the
+partition's strap resistance once more. With 5 um straps both levels missed
+their share at peak, so the final runs widen the straps to 14 um. The drops
+of the rebuilt levels come from the final runs.
+
+
+4 Clocks
+========
+
+4.1 Sources and Relations
+-------------------------
+
+The block takes three clocks from the chip, listed below. The constraints
+drive each at its port with an sg13g2_buf_8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 42
+
+   * - Port
+     - Period (ns)
+     - Pin
+     - Drives
+   * - ``clk``
+     - 7.407
+     - middle of the north edge
+     - top logic, output stage and all four partitions
+   * - ``pclk``
+     - 20
+     - north edge, APB group
+     - APB bridge
+   * - ``tck``
+     - 50
+     - north edge, JTAG group
+     - TAP
+
+In the ``shift`` and ``capture`` modes the tester drives all three at 40 ns.
+The relations between the clocks are listed below. Every crossing is bounded
+by a maximum delay of 7.4 ns without clock latency and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Clocks
+     - ``func``
+     - ``shift`` and ``capture``
+   * - ``clk``, ``pclk``
+     - asynchronous, request and acknowledge through two-flop synchronizers
+       with held data
+     - one tester clock, timed together in ``shift``, crossings as in
+       ``func`` during ``capture``
+   * - ``clk``, ``tck``
+     - asynchronous, BIST start level and status through two-flop
+       synchronizers
+     - as in ``func``
+   * - ``pclk``, ``tck``
+     - no path
+     - no path
+
+The ``pclk`` tree is delayed at its root to arrive with the ``clk`` tree, so
+that the ``shift`` mode holds between them. The chip must therefore deliver
+``clk`` and ``pclk`` at their ports from the same tester clock and in step
+(section 9).
+
+4.2 Insertion Delay
+-------------------
+
+The top's tree balances each partition's clock pin, with the partition's own
+insertion behind it, against the top's registers, so every register on
+``clk`` sees the edge at about the same time. The insertion delays are listed
+below in ns, as the mean of the early and the late arrival. The top was
+measured on the 7,300.80 um outline of run top-18e2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Path
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - ``clk`` port to the top's registers, mean
+     - 2.93
+     - 1.87
+     - 1.29
+     - top-18e2 sign-off
+   * - ``clk`` port to the partitions' clock pins
+     - 1.06 to 1.13
+     - 0.67 to 0.74
+     - 0.46 to 0.52
+     - top-18e2, OpenSTA
+   * - partition clock pin to its registers, mean
+     - 1.74
+     - 1.12
+     - 0.77
+     - part-14e sign-off
+   * - ``pclk`` port to its registers, mean
+     - 2.91
+     - 1.83
+     - 1.24
+     - top-18e2 sign-off
+   * - ``tck`` port to its registers, mean
+     - 0.43
+     - 0.28
+     - 0.19
+     - top-18e2 sign-off
+
+The partition pin figures were measured in OpenSTA on the ECO database of
+top-18e2 with the flow's extraction and the partition's timing models. The
+skew figure of sign-off over the top's own registers is 0.17 ns.
+
+4.3 SRAM Clock Lead
+-------------------
+
+Inside each partition the SRAM clock pins are on a branch of their own that
+leads the logic by 0.5 to 1.0 ns (plan.rst, section 6.2). On the ECO database
+of part-14e, measured in OpenSTA with the flow's extraction, the five SRAMs
+lead the mean register arrival by 0.83 to 1.00 ns at the slow corner and by
+0.34 to 0.45 ns at the fast corner. The lead is internal to the partition and
+does not change any port budget.
+
+
+5 Port Budgets
+==============
+
+5.1 Reference Edge, Drivers and Loads
+-------------------------------------
+
+Every budget counts from the clock edge at the block's registers, not at the
+clock port. The constraints place each budget on the register nearest the
+mean arrival of its clock, at every corner, so the edge comes one insertion
+delay of section 4.2 after the edge at the port. The budgets hold for chip
+registers that see the clock at that same time. Any difference between the
+chip's arrival and the block's moves the chip's side of every path by the
+same amount, and the chip must account for it.
+
+Every input but the clocks is driven by an sg13g2_buf_2 at its port, and
+every output drives 20 fF. The chip's load on each ``pulse_code`` pin, the
+wire to its level shifter and the shifter's input, must stay within that
+20 fF.
+
+5.2 Functional Mode
+-------------------
+
+The budgets of the ``func`` mode are listed below in ns. An input delay gives
+the earliest and the latest time after the reference edge at which the chip
+changes the input. An output delay gives the time before the next edge that
+the chip keeps for its side of the path, and its minimum of 0 means that the
+chip needs no hold time beyond the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 16 16 28
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Reason
+   * - ``pulse_code``, ``pulse_strobe``, ``line_ready``
+     - ``clk``
+     -
+     - 0 to 2.9
+     - level shifters at the block's edge
+   * - ``trig``, ``line_valid``, ``line_index``
+     - ``clk``
+     - 0 to 3.6
+     -
+     - requirement
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``pclk``
+     - 0 to 9
+     -
+     - requirement
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     -
+     - 0 to 9
+     - requirement
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 25 to 30
+     -
+     - driven from the falling edge of ``tck``
+   * - ``tdo``
+     - ``tck``
+     -
+     - 0 to 10
+     - leaves on the falling edge, taken 10 ns before the next rising edge
+   * - ``scan_in``
+     - ``clk``
+     - 0 to 1.0
+     -
+     - no path while ``scan_en`` is 0
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 0 to 1.0
+     - driven by the chain's last flop
+
+``test_mode`` and ``scan_en`` are held constant in every mode. ``rst_n``,
+``presetn`` and ``trst_n`` may change at any time, and their paths to the
+synchronizers are bounded like the crossings of section 4.1.
+
+5.3 Test Modes
+--------------
+
+In ``shift`` and ``capture`` every data port is timed against its own clock
+at 40 ns. Inputs change 0 to 10 ns after the edge, and outputs are taken
+10 ns before the next edge. This covers ``trig``, ``line_*``, ``apb_*``,
+``tms``, ``tdi``, ``tdo``, ``scan_in`` and ``scan_out``. ``pulse_code`` and
+``pulse_strobe`` have the same budget but stay at 0 and low while
+``test_mode`` is 1. The resets reach the flops through the synchronizer
+bypass under the same bound as in ``func``.
+
+
+6 Resets
+========
+
+Each of the three resets is active low, asserted asynchronously and released
+through a two-flop synchronizer in its own domain, so a domain leaves reset at
+the second rising edge of its clock after the pin rises. Each reset may be
+asserted at any time and alone. Every clock must run during and after its
+reset. The effect of each reset alone is listed below, and the outcome of
+accesses during and just after a reset is specified in interface.rst,
+section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset
+     - Synchronizers
+     - Resets
+     - Seen by the other domains
+   * - ``rst_n``
+     - one in the top, one in each partition, and the APB bridge's
+       core-in-reset flag on ``pclk``
+     - sequencer, registers, counters, BIST controller and all partition
+       logic. Codes go to 0 and ``pulse_strobe`` low at once, and SRAM
+       contents are kept.
+     - every APB transfer ends with ``apb_pslverr``, and the TAP reads BIST
+       as idle
+   * - ``presetn``
+     - one on ``pclk``
+     - APB bridge only
+     - the core completes a request that it has already taken
+   * - ``trst_n``
+     - one on ``tck``
+     - TAP, to Test-Logic-Reset with the BIST_CONTROL level cleared
+     - the core sees the level fall, which neither starts nor stops BIST
+
+``rst_n`` must stay low across at least one rising edge of ``clk``. The
+partitions and the top may leave reset one cycle apart, which no load can
+see, since no line command is accepted before software sets TABLES_VALID.
+``presetn`` may be shorter than one ``pclk`` period. The TAP ignores ``tms``
+at the first two rising edges of ``tck`` after ``trst_n`` rises.
+
+While ``test_mode`` is 1, every synchronizer is bypassed, and the tester
+drives the reset pins straight to the flops and holds them through shift and
+capture.
+
+
+7 Test Interface
+================
+
+7.1 Modes
+---------
+
+``test_mode`` and ``scan_en`` select the mode, as listed below. Neither is
+registered at its pin, and ``scan_en`` is also the test enable of every clock
+gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation and memory BIST
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz
+   * - ``capture``
+     - 1
+     - 0
+     - stuck-at capture
+
+While ``test_mode`` is 1, every code is 0 and ``pulse_strobe`` is low,
+whatever the scan data, so shift never drives the high-voltage pulsers.
+
+7.2 Scan Chains
+---------------
+
+The block has 36 chains. Chain k of partition p is chain 8p + k at the top
+ports, and chains 32 to 35 are the top's own. Both ends of every chain are in
+the ``clk`` domain, and a lockup latch stands wherever a top chain changes
+clock. The lengths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Chains
+     - Flops
+     - Lockups
+     - Domains
+   * - 8p + 0, 8p + 2, 8p + 5 of every partition
+     - 646
+     - 0
+     - ``clk``
+   * - 8p + 1, 8p + 3, 8p + 4, 8p + 6, 8p + 7 of every partition
+     - 647
+     - 0
+     - ``clk``
+   * - 32
+     - 121
+     - 2
+     - ``clk``, ``pclk``
+   * - 33
+     - 122
+     - 2
+     - ``clk``, ``pclk``
+   * - 34
+     - 121
+     - 2
+     - ``clk``, ``pclk``
+   * - 35
+     - 123
+     - 3
+     - ``clk``, ``pclk``, ``tck``
+
+The chains hold 21,179 scan flops, 5,173 in each partition and 487 in the top.
+The lengths were counted on the ECO databases of part-14e and top-18e2 by
+tracing each chain in OpenROAD from ``scan_in`` through the scan input of each
+flop, the lockup latches and any buffers to its own ``scan_out``, with exactly
+one successor at every step. The count agrees with the top's stitching report
+and with the lengths that the scan shift simulation traces. The TAP's 102
+flops are on no chain, and neither are the unused spare flops (11 in the top,
+70 in each partition).
+
+One load of the longest chain takes 647 shift cycles, 25.9 us at 25 MHz.
+
+7.3 Memory BIST
+---------------
+
+BIST tests all 20 SRAMs with March C- on two backgrounds, at the ``clk``
+frequency in the ``func`` mode. It starts from an APB write of 1 to
+BIST_CONTROL (0x001C) or from a rising BIST_CONTROL level of the TAP, under
+the conditions of plan.rst, section 5. A run lasts 25,681 ``clk`` cycles,
+190 us at 135 MHz. The result is read from BIST_RESULT (0x0020) and STATUS by
+APB, or from the TAP's BIST_STATUS register.
+
+7.4 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose
+Capture-IR value is 0001. ``trst_n`` or five rising edges of ``tck`` with
+``tms`` high put it in Test-Logic-Reset, which selects IDCODE. The
+instructions of the RTL are listed below, and every other code selects BYPASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 58
+
+   * - Code
+     - Instruction
+     - Length
+     - Capture-DR
+   * - 0x1
+     - IDCODE
+     - 32
+     - 0x1A7B5001
+   * - 0x8
+     - BIST_CONTROL
+     - 1
+     - the current level, which Update-DR sets to the shifted bit
+   * - 0x9
+     - BIST_STATUS
+     - 22
+     - bit 0 BIST running, bit 1 done, bits 21:2 BIST_RESULT
+   * - 0xF
+     - BYPASS
+     - 1
+     - 0
+
+The IDCODE holds version 0x1 in bits 31:28, part number 0xA7B5 in bits 27:12,
+manufacturer 0x000 in bits 11:1 and 1 in bit 0. Data registers shift least
+significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is
+driven at all times, with 0 outside Shift-IR and Shift-DR, and the block has
+no output that enables it.
+
+
+8 Layers
+========
+
+The use of each layer is listed below with what the top's abstract
+obstructs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 32 24
+
+   * - Layer
+     - Partition
+     - Top
+     - ``hull_txbf.lef``
+   * - Metal1
+     - rails and cell pins
+     - rails and cell pins
+     - obstructed
+   * - Metal2 to Metal4
+     - signals
+     - signals, and the signal pins on Metal4
+     - obstructed
+   * - Metal5
+     - signals, grid straps over the SRAMs
+     - signals
+     - obstructed
+   * - TopMetal1
+     - grid straps, the partition's supply pins
+     - a few signal wires, grid straps over the logic region, the bands and
+       the channels, feeds to the trunk
+     - obstructed
+   * - TopMetal2
+     - fill, ending 70 um short of the north edge
+     - trunk rows, stubs and taps, fill
+     - obstructed
+
+Every layer carries density fill. The partitions' signals stay on Metal1 to
+Metal5, with routed wires on Metal2 and above. Their own abstract obstructs
+Metal1 to TopMetal1 over the whole partition and TopMetal2 up to 70 um short
+of its north edge, which leaves that strip to the top's trunk. The top adds
+TopMetal1 signals and uses TopMetal2 for power only.
+
+The top's abstract obstructs every layer from Metal1 to TopMetal2 over the
+full height of the outline, from the west to the east edge of the core, so
+the chip can route nothing over the block. The abstract leaves open only the
+4.80 um between each end of the core and the die edge. This is what the
+flow's abstract command wrote for the database of top-18e2.
+
+The abstract carries no antenna values. Every input port of the top has an
+sg13g2_antennanp diode beside its first gate, and the top's merged GDS of
+top-18e2 shows no marker under the strict antenna deck. The chip's router
+cannot see those gates, so the chip's own antenna check must read the merged
+GDS.
+
+
+9 Not Checked and Estimates
+===========================
+
+The following was not checked, or rests on an estimate.
+
+* Runs part-14e and top-18e2 were built on the earlier outline of
+  7,300.80 um, with partition straps of 5 um. Every figure above that names
+  them, and every pin position of section 1, is replaced by the final runs on
+  the present outline.
+* The taps are reached only from TopMetal2, the top layer. A wire from the
+  north edge crosses the fill row of section 3.1 to reach a VDD tap, and
+  cannot reach a VSS tap without crossing the VDD row. The VSS row is open to
+  a wire in its own plane only at its west and east ends. How the chip's grid
+  joins the VSS taps, and whether it may cross the fill row, is not settled.
+* On this outline the pins of the top's own ports stand 0.96 or 1.44 um
+  apart, against 2.88 or 3.36 um in run top-18e2, and no run has routed them
+  yet.
+* The drop is static only. Dynamic drop and current density were not judged,
+  and the current of each tap was not analysed.
+* Timing takes the corner's voltage at every cell and is not derated for the
+  static drop.
+* Peak power rests on a workload run without cell delays, so glitch power is
+  left out.
+* The top's timing models are written from the flow's constraints, which drive
+  ``clk``, ``pclk`` and ``tck`` with an sg13g2_buf_8, so every arc of
+  ``hull_txbf_*.lib`` includes that driver. The models were not compared with
+  flat timing.
+* No skew between the ``clk`` and ``pclk`` ports is budgeted for the ``shift``
+  mode. Sign-off drove both from ideal sources of the same edge.
+* Sign-off holds ``scan_en`` constant in each mode, so its change between
+  shift and capture is not signed off. The flow built its tree to reach every
+  flop within one ``clk`` period.
+* The SRAM lead and the partition pin arrivals of section 4 come from the
+  flow's single extraction, not from sign-off's per-corner extraction.
