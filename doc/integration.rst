@@ -154,15 +154,17 @@ bits are about 4.2 um apart. The groups of the south edge are listed below.
 2 Views
 =======
 
-``make views`` writes the hand-off views of both levels into ``build/views``,
-one folder per level. The chip needs the folder ``hull_txbf``. The folder
+``make views`` gathers the hand-off set of both levels into ``build/views``
+after a passing sign-off, one folder per level, and lists every file with its
+hash and the run that made it in ``MANIFEST.txt``. A set without that file is
+not for hand-off. The chip needs the folder ``hull_txbf``. The folder
 ``txbf_part`` holds the same set for the partition, which a flat timing run
 reads once for each of the four instances. The files of a level are listed
 below for ``hull_txbf``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 34 46 20
 
    * - File
      - Contents
@@ -186,33 +188,47 @@ below for ``hull_txbf``.
      - final netlist, partitions as instances of ``txbf_part``
      - all
    * - ``hull_txbf_power.v``
-     - final netlist with supply connections
+     - final netlist with supply connections and every physical cell
      - all
-   * - ``hull_txbf.spef``
-     - the flow's extraction of the final database, nominal RC
-     - all
-   * - ``hull_txbf.sdc``
-     - the flow's final constraints, with every reference register written
-       out
-     - functional, test controls free
+   * - ``spef/hull_txbf_slow_1p08V_125C.spef``
+     - sign-off extraction, maximum RC
+     - slow
+   * - ``spef/hull_txbf_typ_1p20V_25C.spef``
+     - sign-off extraction, nominal RC
+     - typical
+   * - ``spef/hull_txbf_fast_1p32V_m40C.spef``
+     - sign-off extraction, minimum RC
+     - fast
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``
-     - sign-off constraints of each mode, with ``flow.sdc`` and ``test.sdc``
-       that they read
+     - constraints of each mode, with ``flow.sdc`` and ``test.sdc`` that they
+       read
      - ``func``, ``shift``, ``capture``
+   * - ``lvs/hull_txbf.ext`` and the cell files it uses
+     - the layout netlist that sign-off's LVS compared, decap, antenna
+       diodes, spares and fill included
+     - all
+   * - ``reports/timing/MODE/CORNER/``
+     - setup and hold reports with the worst paths, and the effective
+       constraints of that mode and corner
+     - every mode and corner
+   * - ``reports/ir/``
+     - drop reports of both rails and the worst point of each
+     - slow, peak load
+   * - ``reports/signoff_report.json``
+     - the sign-off verdict, figures and input hashes
+     - all
 
-Each timing model is written from the routed database with propagated clocks,
-in a session of its own corner. The SRAM inside is timed at the fast corner by
-the kit's model at -55 C.
-
-The views hold one extraction for every corner. Sign-off extracts each level
-once per corner, with maximum RC at the slow corner and minimum RC at the fast
-corner, into ``build/signoff/NAME/parasitics`` (``slow_1p08V_125C.spef``,
-``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef``). Those are the parasitics
-on which the block was signed off and which flat timing reads.
+The set also holds the flat timing summary and the logs of the scan, BIST and
+TAP runs on the final netlists, in ``build/views/reports``. Each timing model
+is written from the routed database with propagated clocks, in a session of
+its own corner. The SRAM inside is timed at the fast corner by the kit's model
+at -55 C.
 
 The mode constraints read ``/opt/signoff/sdc.tcl`` from the sign-off
 installation, which places every port budget on a register clock pin
-(section 5.1). A tool without that file can read ``hull_txbf.sdc`` instead.
+(section 5.1). A tool without that file can read the effective constraints of
+each mode and corner under ``reports/timing``, in which every reference is
+written out.
 
 
 3 Supply

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 CI_DIR     = build/ci
+CI_SIGNOFF = $(CI_DIR)/signoff
 CI_ONLY   ?= lock,design,bench,mutants,coverage
 CI_PART_DB = $(PART_RESULTS)/3_place.odb
 CI_TOP_V   = $(TOP_RESULTS)/1_2_yosys.v
@@ -75,10 +76,10 @@ ci_model:
 	test $$status -eq 0 && tail -n 1 $(CI_DIR)/model.txt | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
 ci_signoff_top:
-	signoff run signoff/hull_txbf.toml --only $(CI_ONLY)
+	signoff run signoff/hull_txbf.toml --only $(CI_ONLY) --out $(CI_SIGNOFF)/hull_txbf
 
 ci_design_part:
-	signoff run signoff/txbf_part.toml --only lock,design
+	signoff run signoff/txbf_part.toml --only lock,design --out $(CI_SIGNOFF)/txbf_part
 
 .PHONY: ci_elaboration
 ci_elaboration:
@@ -103,7 +104,7 @@ ci_part_place:
 	$(MAKE) --no-print-directory part_place
 
 ci_early_part:
-	signoff run signoff/txbf_part.toml --early $(CI_PART_DB)
+	signoff run signoff/txbf_part.toml --early $(CI_PART_DB) --out $(CI_SIGNOFF)/txbf_part_early
 
 ci_floorplan:
 	scripts/check_floorplan.py --odb $(CI_PART_DB) --config flow/txbf_part/config.mk \
@@ -122,4 +123,4 @@ ci_top_synth:
 	$(MAKE) --no-print-directory top_synth PART_ABSTRACT_SOURCE=$(CI_ABSTRACT_SOURCE)
 
 ci_early_top:
-	signoff run signoff/hull_txbf.toml --early $(CI_TOP_V)
+	signoff run signoff/hull_txbf.toml --early $(CI_TOP_V) --out $(CI_SIGNOFF)/hull_txbf_early

@@ -137,7 +137,11 @@ FLOORPLAN_PART = scripts/check_floorplan.py --odb $(PART_ECO_RESULTS)/6_final.od
                  --config flow/txbf_part/config.mk --limits signoff/txbf_part.limits.toml
 FLOORPLAN_TOP  = scripts/check_floorplan.py --odb $(TOP_ECO_RESULTS)/6_final.odb \
                  --config flow/hull_txbf/config.mk --limits signoff/hull_txbf.limits.toml
-FLAT_RUN       = $(MAKE) --no-print-directory flat_timing FLAT_FROM=signoff FLAT_PARASITICS=spef \
+# Each step's make is named through CHECK_MAKE, since make runs a recipe
+# line that names $(MAKE) itself even under 'make -n', and the step would
+# then write its log and summary line.
+CHECK_MAKE     = $(MAKE) --no-print-directory
+FLAT_RUN       = $(CHECK_MAKE) flat_timing FLAT_FROM=signoff FLAT_PARASITICS=spef \
                  FLAT_CLOCKS=propagated
 
 # Step $(1) runs command $(2) into its log and records its result. Each step
@@ -156,10 +160,10 @@ signoff_all:
 	rm -f $(SIGNOFF_ALL_DIR)/summary.txt
 	$(call signoff_step,txbf_part,$(call signoff_level,txbf_part))
 	$(call signoff_step,hull_txbf,$(call signoff_level,hull_txbf))
-	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck NETLIST="$(CHECKS_FINAL)")
-	$(call signoff_step,scan_sim,$(MAKE) --no-print-directory scan-sim NETLIST="$(CHECKS_FINAL)")
-	$(call signoff_step,netlist_sim,$(MAKE) --no-print-directory netlist-sim NETLIST="$(CHECKS_FINAL)")
-	$(call signoff_step,antenna_strict,$(MAKE) --no-print-directory antenna-strict)
+	$(call signoff_step,xcheck,$(CHECK_MAKE) xcheck NETLIST="$(CHECKS_FINAL)")
+	$(call signoff_step,scan_sim,$(CHECK_MAKE) scan-sim NETLIST="$(CHECKS_FINAL)")
+	$(call signoff_step,netlist_sim,$(CHECK_MAKE) netlist-sim NETLIST="$(CHECKS_FINAL)")
+	$(call signoff_step,antenna_strict,$(CHECK_MAKE) antenna-strict)
 	$(call signoff_step,floorplan_part,$(FLOORPLAN_PART))
 	$(call signoff_step,floorplan_top,$(FLOORPLAN_TOP))
 	$(call signoff_step,flat_timing,$(FLAT_RUN))
