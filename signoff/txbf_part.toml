@@ -134,12 +134,12 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 # ----------------------------------------------------------------------------
 # The partition draws all of its current from the top's straps at its north
 # edge, so each TopMetal1 strap is fed at its north end alone. The built grid
-# has 5 um straps at a 75 um pitch per net, VSS from x = 22.8 um and VDD half
+# has 14 um straps at a 75 um pitch per net, VSS from x = 22.8 um and VDD half
 # a pitch east of it, running up to y = 1315.7 um, and a 3 um VDD strap at
-# x = 30.5 um over the west channel.
+# x = 36.5 um over the west channel.
 [power]
 workload    = "test=workload"
-sources.VDD = [["TopMetal1",    30.5, 1313.0], ["TopMetal1",    60.3, 1313.0], ["TopMetal1",   135.3, 1313.0], ["TopMetal1",   210.3, 1313.0], ["TopMetal1",   285.3, 1313.0],
+sources.VDD = [["TopMetal1",    36.5, 1313.0], ["TopMetal1",    60.3, 1313.0], ["TopMetal1",   135.3, 1313.0], ["TopMetal1",   210.3, 1313.0], ["TopMetal1",   285.3, 1313.0],
                ["TopMetal1",   360.3, 1313.0], ["TopMetal1",   435.3, 1313.0], ["TopMetal1",   510.3, 1313.0], ["TopMetal1",   585.3, 1313.0],
                ["TopMetal1",   660.3, 1313.0], ["TopMetal1",   735.3, 1313.0], ["TopMetal1",   810.3, 1313.0], ["TopMetal1",   885.3, 1313.0],
                ["TopMetal1",   960.3, 1313.0], ["TopMetal1",  1035.3, 1313.0], ["TopMetal1",  1110.3, 1313.0], ["TopMetal1",  1185.3, 1313.0],
