@@ -30,16 +30,16 @@ txbf_part,bench_peak_end_ns,336182
 txbf_part,bench_peak_start_ns,272384
 txbf_part,bench_trigger_latency_cycles,13
 txbf_part,bench_trigger_latency_spread_cycles,0
-txbf_part,cell_area_um2,663363
+txbf_part,cell_area_um2,663466
 txbf_part,core_area_um2,2.21744e+06
 txbf_part,die_area_um2,2.24289e+06
 txbf_part,excepted_endpoints,2272
 txbf_part,exceptions,10
-txbf_part,hold_slack_ns,0.034916
+txbf_part,hold_slack_ns,0.006805
 txbf_part,max_delays_ns,7.4
 txbf_part,period_ns,7.407
-txbf_part,power_mw,36.2297
-txbf_part,setup_slack_ns,0.244724
+txbf_part,power_mw,57.3517
+txbf_part,setup_slack_ns,0.30457
 txbf_part,synth_cells,26437
 txbf_part,timed_endpoints,35146
-txbf_part,wire_length_um,1.77766e+06
+txbf_part,wire_length_um,1.77563e+06
