@@ -27,8 +27,10 @@ proc txbf_diode {name net x y} {
 # An input's diode starts just outside the partition's edge nearest the pin,
 # and the legalizer moves it past the keep-out to the nearest free site. An
 # output's diodes start on the gates that it drives.
-set inputs 0
-set gates  0
+set inputs    0
+set gates     0
+set repeaters 0
+set protected [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -54,6 +56,22 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} {
       txbf_diode antenna_input_$inputs $net $diode_x $diode_y
       incr inputs
+
+      # The router credits that diode to every gate of the net, but the
+      # kit's deck counts it only for wire that joins it below the gate's
+      # layer. A repeater on u_part1's bist_address[7] net, 710 um from the
+      # diode, read a ratio of 200.4 there (run top-19e), so each other gate
+      # of the net gets a diode of its own.
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [[$gate getMaster] isBlock] ||
+            [[$gate getMaster] getType] eq "CORE_ANTENNACELL" || [dict exists $protected $load]} {
+          continue
+        }
+        txbf_diode antenna_repeater_$repeaters $net {*}[$gate getLocation]
+        dict set protected $load 1
+        incr repeaters
+      }
       continue
     }
 
@@ -71,7 +89,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 1050 "Antenna diodes: $inputs at partition inputs, $gates at gates driven by partitions"
+utl::info FLW 1050 "Antenna diodes: $inputs at partition inputs, $repeaters at other gates of their nets, $gates at gates driven by partitions"
 
 # ------------------------------------------------------------------------------
 # Top inputs
