@@ -8,19 +8,19 @@ hull_txbf,bench_peak_end_ns,336182
 hull_txbf,bench_peak_start_ns,272384
 hull_txbf,bench_trigger_latency_cycles,13
 hull_txbf,bench_trigger_latency_spread_cycles,0
-hull_txbf,cell_area_um2,98385.8
-hull_txbf,core_area_um2,1.04455e+07
-hull_txbf,die_area_um2,1.05145e+07
-hull_txbf,excepted_endpoints,3002
+hull_txbf,cell_area_um2,98650.7
+hull_txbf,core_area_um2,1.01154e+07
+hull_txbf,die_area_um2,1.01826e+07
+hull_txbf,excepted_endpoints,3010
 hull_txbf,exceptions,24
-hull_txbf,hold_slack_ns,0.112734
+hull_txbf,hold_slack_ns,0.088254
 hull_txbf,max_delays_ns,7.4
 hull_txbf,period_ns,7.407
-hull_txbf,power_mw,149.88
-hull_txbf,setup_slack_ns,0.784022
+hull_txbf,power_mw,234.523
+hull_txbf,setup_slack_ns,0.614038
 hull_txbf,synth_cells,2804
-hull_txbf,timed_endpoints,6616
-hull_txbf,wire_length_um,875608
+hull_txbf,timed_endpoints,6620
+hull_txbf,wire_length_um,885100
 txbf_part,bench_cycles,51640
 txbf_part,bench_cycles_per_code,2
 txbf_part,bench_line_interval_cycles,2156.7
