@@ -93,11 +93,12 @@ check that ran and still fails.
      - serious
      - The limit at peak is split equally between top and partition, with
        denser TopMetal1 over the top logic and in the partitions.
-     - ``signoff`` ir at both levels with the workload's power and the real
-       taps: 0.55% on VDD and 0.66% on VSS at the partition (runs part-13e3 and part-14e), 0.62% on VDD and 0.55%
-       on VSS at the top (runs top-16f and top-18e2), after a VDD strap over the
-       partition's west channel and feeds from the trunk to every partition
-       strap
+     - ``signoff`` ir at both levels with the workload's power over its peak
+       window and the real taps: 0.50% on VDD and 0.53% on VSS at the
+       partition (run part-15e), 0.55% on VDD and 0.49% on VSS at the top
+       (run top-20e), after a VDD strap over the partition's west channel,
+       feeds from the trunk to every partition strap, and partition straps of
+       14 um (``runs/peak_load.rst``)
    * - R9
      - A core reset just after a write edge resets the wrapper's address
        inside its hold time and overwrites another line's entry.

@@ -13,7 +13,7 @@ Its documents are listed below.
      - Contents
    * - plan.rst
      - specification, with datapath, latency, sequencing, memories, clocks,
-       resets, floorplan, clocking, power and estimates
+       resets, floorplan, clocking, power and measured sizes
    * - interface.rst
      - ports, APB registers, TAP, concurrent requests and resets
    * - arithmetic.rst
@@ -23,3 +23,6 @@ Its documents are listed below.
    * - integration.rst
      - outline, pins, views, supply taps and drop, clocks, port budgets,
        resets, test interface and layers for the chip that places the block
+   * - release_notes.rst
+     - contents of release 1.0, the runs behind it, its figures, open items
+       and how to rebuild it

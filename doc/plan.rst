@@ -792,40 +792,47 @@ The ``signoff`` IR check at both levels, with the workload's power in the peak
 window and the real taps, decides.
 
 
-11 Estimates
-============
+11 Measured Sizes
+=================
 
-The estimates below size the outline and the grid. They are replaced by the
-measured figures of the first synthesis and the first power run.
+The first outline and grid were sized from estimates. The measured figures of
+the final runs, part-15e and top-20e, are listed below next to them. Cells
+are counted after synthesis without buffers and ties, and as placed without
+fill, decap and taps. Power is the slow corner's over the workload's peak
+window.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 30 26
+   :widths: 14 18 22 12 18 16
 
    * - Level
-     - Cells
+     - Cells, synthesis (estimate)
+     - Cells as placed
      - Flops
      - Cell area (um2)
      - Power at peak (mW)
    * - partition
-     - 18,000
-     - 3,950
-     - 450,000 after clock tree and repair
-     - 30, of which SRAM reads 7
+     - 24,770 (18,000)
+     - 36,323
+     - 5,217
+     - 663,466
+     - 57.35 (30)
    * - top own
-     - 11,000
-     - 1,800
-     - 216,000
-     - 12
+     - 2,645 (11,000)
+     - 5,981
+     - 595
+     - 98,651
+     - 5.12 (12)
    * - whole
-     - 83,000
-     - 17,600
-     - 2.0 mm2, with 1.86 mm2 of SRAM
-     - 130
+     - 101,725 (83,000)
+     - 151,273
+     - 21,463
+     - 2.75 mm2, and 1.86 mm2 of SRAM
+     - 234.5 (130)
 
-Every figure in the table is an estimate. The power figure is the one that
-sizes the grid, and it rests on scan flops at 10.8 fJ per clock edge, clock
-wiring and waveform reads, plus datapath switching.
+The partition holds a third more flops than estimated, and the top's own
+logic a quarter of its estimate. The power at peak is 1.8 times the estimate,
+and the IR grid of section 10 is sized from the measured figure.
 
 
 12 Verification

@@ -24,7 +24,10 @@ Runs top-16 and top-16e used commit 06da1c5, and top-16f the fill rule of
 commit c5eea4d on the routed database of top-16e. Runs part-14 to top-17e
 are ``make signoff`` from a clean checkout of commit cb8e04f, top-18 and
 top-18e the input-port diodes of commit 31362e8, and top-18e2 the top's ECO
-hold margin of the commit that records it. The signoff
+hold margin of commit 1b26004. Runs part-15 to top-19e are ``make signoff``
+from a clean checkout of commit 3e12c01, probe top-19p ran that commit's top
+to global route on the views of part-14e, and top-20 and top-20e are top-19
+routed again with the repeater diodes of commit e825f2e. The signoff
 figures of part-11, part-11e and top-14e come from ``signoff run`` with its
 own extraction at every corner. Runs top-5 to top-13 read partition views written from the
 tree stage (top-5 to top-9 those of run part-8, top-10 to top-13 those of run
@@ -465,6 +468,46 @@ the detailed router's own.
      - 0
      - 0 (signoff drc), 0 strict antenna markers
      - 87%
+   * - `Peak load <peak_load.rst>`_
+     - part-15e
+     - txbf_part
+     - clean build, full signoff (PASS)
+     - +0.305 signoff, all modes
+     - 0
+     - +0.007 signoff, all modes
+     - 0
+     - 0 (signoff drc)
+     - 51%
+   * - `West region <top_west_region.rst>`_
+     - top-19p
+     - hull_txbf
+     - global route, probe
+     - +0.164
+     - 0
+     - +0.060 (fast)
+     - 0
+     - not run
+     - --
+   * - `West region <top_west_region.rst>`_
+     - top-19e
+     - hull_txbf
+     - clean build, fill, GDS
+     - --
+     - --
+     - --
+     - 0
+     - 30 strict antenna markers on one gate
+     - --
+   * - `Repeater diodes <peak_load.rst>`_
+     - top-20e
+     - hull_txbf
+     - final, full signoff (PASS)
+     - +0.614 signoff, all modes
+     - 0
+     - +0.088 signoff, all modes
+     - 0
+     - 0 (signoff drc), 0 strict antenna markers
+     - 90%
 
 The runs of ``signoff`` on the top's function checks are listed below. Run
 fn-1 used the bench of commit 53814cf and run fn-2 that of commit b0cb59f.
@@ -500,7 +543,7 @@ The partition of run part-13 after routing:
 The global route of run part-10 (``make part_route_probe``) left no
 overflowing cell, so its congestion map has nothing to mark and is not kept.
 
-The top of run top-18 after routing:
+The top of run top-20 after routing:
 
 .. image:: hull_txbf_layout.png
 
@@ -511,4 +554,4 @@ Runs up to top-13 read partition views written from a tree stage before
 routing, so their figures are estimates. The top of runs top-16 to top-16f
 was built on the views of run part-13e2 and signed off with those of
 part-13e3. The top of runs top-17 to top-18e2 was built and signed off on the
-views of part-14e.
+views of part-14e, and that of runs top-19 to top-20e on those of part-15e.

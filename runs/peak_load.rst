@@ -120,3 +120,94 @@ After its first pass, the partition's detailed router repaired antennas and
 routed again up to five times (42 min of run part-14 on this machine, 1 h
 57 min of run part-13 on the one before). The ECO repairs what is left, up to
 three rounds. ``MAX_REPAIR_ANTENNAS_ITER_DRT`` is now 1.
+
+In run part-15 the first pass and the one round took 20 min 42 s, and left
+one net over its ratio. The ECO's first round, which added 36 hold buffers
+and routed 319 nets again, found eight and repaired them with 11 diodes.
+Sign-off's antenna group passed on part-15e. The strict deck is run on the
+top's merged GDS, which holds the partitions (section 6).
+
+.. code-block:: text
+
+   5_2_route   [INFO ANT-0002] Found 1 net violations.
+   5_2_route   Elapsed time: 20:41.55
+   eco_1       [INFO ANT-0002] Found 8 net violations.
+   eco_1       [INFO GRT-0015] Inserted 11 diodes.
+   eco_1       [INFO ANT-0002] Found 0 net violations.
+
+
+6 Results
+=========
+
+``make signoff`` built both levels from a clean checkout of commit 3e12c01
+(runs part-15, part-15e, top-19 and top-19e, 8 threads). Its own level
+sign-offs stopped at once, since ``--release`` and ``--record`` may not be
+given together, and the partition's first IR run found the power source of
+the west channel's VDD strap at its old place. Both were mended in commit
+38c6885, which changes no built file, and sign-off was run again on the same
+databases, with ``--record`` first and ``--release`` after.
+
+Part-15e gave SIGNOFF PASS with every group, DRC and LVS included. The
+partition's figures before and after are listed below.
+
+=================================  ==============  ==============
+Figure                             part-14e        part-15e
+=================================  ==============  ==============
+Power, peak window                 57.35 mW        57.35 mW
+Drop at peak, VDD                  0.800%          0.50%
+Drop at peak, VSS                  0.949%          0.53%
+Setup slack, every mode            +0.245 ns       +0.305 ns
+Hold slack, every mode             +0.035 ns       +0.007 ns
+Cell area                          663,363 um2     663,466 um2
+Wire length                        1,777,664 um    1,775,630 um
+Detailed routing                   42 min          20 min 42 s
+=================================  ==============  ==============
+
+The hold figure of part-15e is a removal check at the slow corner, from the
+reset synchronizer's second stage to ``part_ready``'s reset pin, which the
+ECO repairs to a margin of 30 ps. The slow corner's worst hold read 54 ps
+in part-14e. The cause of the change was not traced.
+
+The top of the clean build, top-19e, was not signed off. The strict antenna
+deck found 30 markers, all on the input of one repeater in the north band
+(``wire1048``), which drives ``bist_address[7]`` on to the next partition.
+Its net also reaches ``u_part1``'s pin, whose diode stands 710 um away. The
+router credits that diode to every gate of the net, and the kit's deck counts
+it only for wire that joins it below the gate's layer, so the repeater read a
+cumulative ratio of 200.4 on Metal3 and above. The hook before global routing
+now puts a diode beside every other gate of a partition input's net (255
+diodes), and runs top-20 and top-20e routed the top again from top-19's tree
+stage. The strict deck then found no marker.
+
+.. code-block:: text
+
+   top-19e  Ant.b_Metal3 ... Ant.b_TopMetal2  6 each, at (4072.3 to 4073.3, 1353.8 to 1355.7)
+            [#m3_ratio] float: 195.948304384
+   top-20   [INFO FLW-1050] Antenna diodes: 516 at partition inputs, 255 at other gates of their nets, 168 at gates driven by partitions
+   top-20e  antenna: 0 markers in 31 rules
+
+Top-20e gave SIGNOFF PASS with every group. The top's figures before and
+after are listed below.
+
+=================================  ==============  ==============
+Figure                             top-18e2        top-20e
+=================================  ==============  ==============
+Partitions counted with            36.23 mW        57.35 mW
+Power, peak window                 150.05 mW       234.52 mW
+Drop at peak, VDD                  0.99%           0.55%
+Drop at peak, VSS                  0.87%           0.49%
+Setup slack, every mode            +0.784 ns       +0.614 ns
+Hold slack, every mode             +0.113 ns       +0.088 ns
+Die area                           10,514,466 um2  10,182,649 um2
+Cell area                          98,386 um2      98,651 um2
+=================================  ==============  ==============
+
+The drops of top-18e2 at peak come from sign-off's analysis script run again
+with the partitions at their peak power (section 1).
+
+7 Not Checked
+=============
+
+The top's drop is judged with the partition as its LEF gives it, so the
+partition's strap resistance is counted at both levels. How the current
+divides between the five taps of a rail was not analysed.
