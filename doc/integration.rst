@@ -65,8 +65,8 @@ of the die. They are set by the floorplan scripts, not by a run.
 
 Every signal pin is a 0.30 x 1.00 um rectangle on Metal4 at the die edge, on
 a 0.48 um grid. The north edge holds 179 pins, the south edge 97, and the east
-and west edges none. The positions below are those that the floorplan script
-gives on this outline, before the final top run.
+and west edges none. The positions in this section and in section 1.3 are
+those of the final database of run top-20e.
 
 The groups of the north edge are listed below from west to east. Within a
 group the pins follow the order given, and a chain's ``scan_in`` always stands
@@ -255,10 +255,11 @@ taps are listed below.
      - the same
      - 1,379.86 to 1,399.86
 
-Each tap lies on the upper row of the top's TopMetal2 trunk. The VDD row runs
-from x = 36.80 to 7,042.80 um and the VSS row, south of it, from 11.80 to
-7,065.60 um. Between the VDD row and the north edge stands a row of
-TopMetal2 fill at y = 1,428.76 to 1,433.76 um (run top-18e2). Inside the
+Each tap lies on the upper row of the top's TopMetal2 trunk. In the final
+database of run top-20e the VDD row runs from x = 36.80 to 7,042.80 um and the
+VSS row, south of it, from 11.80 to 7,065.60 um. Between the VDD row and the
+north edge stands a row of TopMetal2 fill at y = 1,428.76 to 1,433.76 um, from
+x = 4.80 to 7,060.80 um, in both the database and the final GDS. Inside the
 block the lower trunk row meets the partitions' TopMetal1 straps, 14 um wide
 at a pitch of 75 um per net, and every partition strap is fed from the upper
 row (plan.rst, section 10.1).
@@ -270,7 +271,9 @@ Peak load is the peak window of the testbench's workload run, from 272,384 to
 336,182 ns, with all 32 elements at full weight and APB writing the line
 tables. The power at the slow corner and the current of each rail at 1.08 V
 are listed below. Each figure comes from sign-off's power check over that
-window on the database of the run named, ahead of the final runs.
+window on the final database of the run named. The top's check counts each
+partition with the power of part-15e, and the top's own cells are its total
+less the four partitions.
 
 .. list-table::
    :header-rows: 1
@@ -281,26 +284,24 @@ window on the database of the run named, ahead of the final runs.
      - Current per rail (mA)
      - Source
    * - one partition
-     - 57.3
+     - 57.35
      - 53.1
-     - part-14e
+     - part-15e
    * - top's own cells
      - 5.1
      - 4.7
-     - top-18e2
+     - top-20e
    * - whole block, peak
-     - 234
+     - 234.5
      - 217
-     - four partitions and the top
+     - top-20e
    * - whole block, 1.25 times peak
      - 293
      - 271
      - load of the IR limit
 
-The share of each tap was not analysed. Spread evenly, a tap carries 43 mA at
-peak. The sign-off runs of part-14e and top-18e2 took the power over the
-whole workload (36.2 mW a partition), where the limits now take the peak
-window.
+The share of each tap was not analysed. Spread evenly over the five taps of a
+rail, a tap carries 43 mA at peak.
 
 3.3 Drop
 --------
@@ -334,11 +335,10 @@ inside the block, so the drop of the chip's grid up to the taps, and any
 difference between the taps of one rail, is not covered by it. The chip must
 budget that drop separately, on top of the block's.
 
-The drops measured so far are listed below in the same terms. The rows at
-peak come from sign-off's drop analysis of the databases named, with the
-power of the peak window. The rows with 14 um straps are estimates, made on
-copies of those databases with the strap shapes widened and the old via
-stacks, placement and power kept.
+The drops at peak load are listed below in the same terms. Each row comes
+from sign-off's drop analysis of the database named, with the power of the
+peak window. The rows with 5 um straps are those of the earlier runs, before
+the partition's straps were widened.
 
 .. list-table::
    :header-rows: 1
@@ -348,36 +348,28 @@ stacks, placement and power kept.
      - VDD
      - VSS
      - Source
-   * - partition, workload average, 5 um straps
-     - 0.55%
-     - 0.66%
-     - part-14e sign-off
    * - partition, peak, 5 um straps
      - 0.80%
      - 0.95%
      - part-14e
    * - partition, peak, 14 um straps
-     - 0.48%
-     - 0.54%
-     - part-14e, estimate
-   * - top, workload average, 5 um straps
-     - 0.62%
-     - 0.55%
-     - top-18e2 sign-off
+     - 0.50%
+     - 0.53%
+     - part-15e
    * - top, peak, 5 um straps
      - 0.99%
      - 0.87%
      - top-18e2
    * - top, peak, 14 um straps
-     - 0.61%
+     - 0.55%
      - 0.49%
-     - top-18e2, estimate
+     - top-20e
 
 The top's analysis feeds each partition through its supply pins, which are its
 TopMetal1 straps, from their north ends, so the top's figure counts the
 partition's strap resistance once more. With 5 um straps both levels missed
-their share at peak, so the final runs widen the straps to 14 um. The drops
-of the rebuilt levels come from the final runs.
+their share at peak. With 14 um straps each level stays within its share on
+both rails.
 
 
 4 Clocks
@@ -445,8 +437,7 @@ that the ``shift`` mode holds between them. The chip must therefore deliver
 The top's tree balances each partition's clock pin, with the partition's own
 insertion behind it, against the top's registers, so every register on
 ``clk`` sees the edge at about the same time. The insertion delays are listed
-below in ns, as the mean of the early and the late arrival. The top was
-measured on the 7,300.80 um outline of run top-18e2.
+below in ns, as the mean of the early and the late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -458,44 +449,47 @@ measured on the 7,300.80 um outline of run top-18e2.
      - Fast
      - Source
    * - ``clk`` port to the top's registers, mean
-     - 2.93
-     - 1.87
-     - 1.29
-     - top-18e2 sign-off
+     - 2.96
+     - 1.89
+     - 1.31
+     - top-20e sign-off
    * - ``clk`` port to the partitions' clock pins
      - 1.06 to 1.13
-     - 0.67 to 0.74
-     - 0.46 to 0.52
-     - top-18e2, OpenSTA
+     - 0.68 to 0.74
+     - 0.47 to 0.52
+     - top-20e, OpenSTA
    * - partition clock pin to its registers, mean
      - 1.74
      - 1.12
      - 0.77
-     - part-14e sign-off
+     - part-15e sign-off
    * - ``pclk`` port to its registers, mean
-     - 2.91
-     - 1.83
-     - 1.24
-     - top-18e2 sign-off
+     - 2.93
+     - 1.84
+     - 1.25
+     - top-20e sign-off
    * - ``tck`` port to its registers, mean
-     - 0.43
-     - 0.28
-     - 0.19
-     - top-18e2 sign-off
+     - 0.54
+     - 0.36
+     - 0.25
+     - top-20e sign-off
 
 The partition pin figures were measured in OpenSTA on the ECO database of
-top-18e2 with the flow's extraction and the partition's timing models. The
-skew figure of sign-off over the top's own registers is 0.17 ns.
+top-20e with the flow's extraction and the timing models of part-15e. The
+skew figure of sign-off over the top's own registers is 0.19 ns (top-20e).
 
 4.3 SRAM Clock Lead
 -------------------
 
-Inside each partition the SRAM clock pins are on a branch of their own that
-leads the logic by 0.5 to 1.0 ns (plan.rst, section 6.2). On the ECO database
-of part-14e, measured in OpenSTA with the flow's extraction, the five SRAMs
-lead the mean register arrival by 0.83 to 1.00 ns at the slow corner and by
-0.34 to 0.45 ns at the fast corner. The lead is internal to the partition and
-does not change any port budget.
+Inside each partition the SRAM clock pins are on a branch of their own, which
+the clock-tree stage sets to lead the logic by 0.5 to 1.0 ns (plan.rst,
+section 6.2). On the ECO database of part-15e, measured in OpenSTA with the
+flow's extraction, the five SRAMs lead the mean register arrival by 0.88 to
+1.05 ns at the slow corner and by 0.37 to 0.47 ns at the fast corner. After
+routing, the lead of one waveform SRAM (``u_datapath/g_port[1].u_port``)
+exceeds that range by 0.05 ns at the slow corner, and its paths meet timing
+in sign-off. The lead is internal to the partition and does not change any
+port budget.
 
 
 5 Port Budgets
@@ -707,22 +701,22 @@ clock. The lengths are listed below.
      - 2
      - ``clk``, ``pclk``
    * - 34
-     - 121
+     - 122
      - 2
      - ``clk``, ``pclk``
    * - 35
-     - 123
+     - 122
      - 3
      - ``clk``, ``pclk``, ``tck``
 
 The chains hold 21,179 scan flops, 5,173 in each partition and 487 in the top.
-The lengths were counted on the ECO databases of part-14e and top-18e2 by
-tracing each chain in OpenROAD from ``scan_in`` through the scan input of each
-flop, the lockup latches and any buffers to its own ``scan_out``, with exactly
-one successor at every step. The count agrees with the top's stitching report
-and with the lengths that the scan shift simulation traces. The TAP's 102
-flops are on no chain, and neither are the unused spare flops (11 in the top,
-70 in each partition).
+The lengths were counted on the final netlists of part-15e and top-20e by
+tracing each chain from ``scan_in`` through the scan input of each flop, the
+lockup latches and any buffers to its own ``scan_out``, with exactly one
+successor at every step. The count agrees with the top's stitching report,
+and the scan shift simulation on the same netlists passed on every chain. The
+TAP's 102 flops are on no chain, and neither are the unused spare flops (7 in
+the top, 70 in each partition).
 
 One load of the longest chain takes 647 shift cycles, 25.9 us at 25 MHz.
 
@@ -820,15 +814,20 @@ TopMetal1 signals and uses TopMetal2 for power only.
 
 The top's abstract obstructs every layer from Metal1 to TopMetal2 over the
 full height of the outline, from the west to the east edge of the core, so
-the chip can route nothing over the block. The abstract leaves open only the
-4.80 um between each end of the core and the die edge. This is what the
-flow's abstract command wrote for the database of top-18e2.
+the chip can route nothing over the block. On the final outline that is
+x = 4.80 to 7,065.60 um and y = 0 to 1,440.18 um on each layer, which leaves
+open only the 4.80 um between each end of the core and the die edge. The
+abstract of run top-20e is written by ``make views`` and was not read for
+these figures. They are derived from the outline of top-20e and from the
+abstract that the flow's command wrote for top-18e2, whose obstructions took
+the same form on the earlier outline.
 
 The abstract carries no antenna values. Every input port of the top has an
-sg13g2_antennanp diode beside its first gate, and the top's merged GDS of
-top-18e2 shows no marker under the strict antenna deck. The chip's router
-cannot see those gates, so the chip's own antenna check must read the merged
-GDS.
+sg13g2_antennanp diode beside its first gate. Run top-20 adds 255 more, one
+beside each further gate on the nets that reach the partitions' inputs, and
+the top's merged GDS of top-20e shows no marker under the strict antenna
+deck. The chip's router cannot see those gates, so the chip's own antenna
+check must read the merged GDS.
 
 
 9 Not Checked and Estimates
@@ -836,18 +835,17 @@ GDS.
 
 The following was not checked, or rests on an estimate.
 
-* Runs part-14e and top-18e2 were built on the earlier outline of
-  7,300.80 um, with partition straps of 5 um. Every figure above that names
-  them, and every pin position of section 1, is replaced by the final runs on
-  the present outline.
 * The taps are reached only from TopMetal2, the top layer. A wire from the
   north edge crosses the fill row of section 3.1 to reach a VDD tap, and
   cannot reach a VSS tap without crossing the VDD row. The VSS row is open to
-  a wire in its own plane only at its west and east ends. How the chip's grid
-  joins the VSS taps, and whether it may cross the fill row, is not settled.
-* On this outline the pins of the top's own ports stand 0.96 or 1.44 um
-  apart, against 2.88 or 3.36 um in run top-18e2, and no run has routed them
-  yet.
+  a wire in its own plane only at its west and east ends. A bump or a pad
+  opening placed on a tap reaches it from above, which is the only way to the
+  VSS taps that does not cross the VDD row. How the chip's grid joins the VSS
+  taps, and whether it may cross the fill row, is not settled.
+* The pins of the top's own ports stand 0.96 or 1.44 um apart, against 2.88
+  or 3.36 um on the earlier outline of run top-18e2. Run top-20e routed them
+  inside the block, and its routing and DRC passed in sign-off. The chip's
+  wires to them were not checked.
 * The drop is static only. Dynamic drop and current density were not judged,
   and the current of each tap was not analysed.
 * Timing takes the corner's voltage at every cell and is not derated for the

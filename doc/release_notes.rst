@@ -124,6 +124,8 @@ The release is signed off. The items below stay open.
   against +54 ps in part-14e, for a reason not traced.
 * An OpenRCX split of a spare tie net without junctions (run part-13e) was
   not reduced to a small case.
+* One waveform SRAM's clock leads its registers by 1.046 ns at the slow
+  corner, beyond the plan's window of 0.5 to 1.0 ns, with its paths passing.
 * Eleven mutants survive above the limits and have no further tests.
 
 6 Rebuilding
