@@ -70,7 +70,7 @@ The release rests on the runs listed below. Their records are in ``runs/``.
      - the final top, 0 strict antenna markers
    * - sign-off, record
      - ``signoff run --record`` on part-15e (commit 38c6885) and top-20e
-       (commit af7a78e)
+       (commit e825f2e)
      - SIGNOFF PASS at both levels, figures in ``runs/signoff.csv``
    * - sign-off, release
      - ``make signoff_all SIGNOFF_FLAGS=--release`` on part-15e and top-20e
