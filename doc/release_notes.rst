@@ -75,7 +75,12 @@ The release rests on the runs listed below. Their records are in ``runs/``.
    * - sign-off, release
      - ``make signoff_all SIGNOFF_FLAGS=--release`` on part-15e and top-20e
        (commit 8ccc6bb)
-     - RELEASE_VERDICTS
+     - SIGNOFF PASS at both levels (30 and 31 groups passed, the record
+       compared), and every own check passed
+   * - hand-off set
+     - ``make views`` on the same databases (commit 8ccc6bb)
+     - 315 files in ``build/views``, each traced to its run in
+       ``MANIFEST.txt``
 
 4 Figures
 =========

@@ -211,3 +211,19 @@ with the partitions at their peak power (section 1).
 The top's drop is judged with the partition as its LEF gives it, so the
 partition's strap resistance is counted at both levels. How the current
 divides between the five taps of a rail was not analysed.
+
+8 Release Runs
+==============
+
+``make signoff_all SIGNOFF_FLAGS=--release`` at commit 8ccc6bb judged
+part-15e and top-20e again and ran every own check on them. Each level
+compared its figures with the record in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS txbf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hull_txbf: 31 passed; not applicable: frozen, rebuilt, faults
+   xcheck passed, scan_sim passed, netlist_sim passed, antenna_strict passed,
+   floorplan_part passed, floorplan_top passed, flat_timing passed
+   flat_timing: 6 of 6 sessions pass
+   views: 315 parts in build/views, listed in build/views/MANIFEST.txt
