@@ -52,6 +52,7 @@ stage_of_6_final = final
 .PHONY: all signoff clean part_clean top_clean
 all: part_eco
 	$(MAKE) top_eco
+	$(MAKE) top_taps
 
 # The flow does not track its hook scripts: after a change to one, clean the
 # level and build it again.
@@ -143,6 +144,31 @@ top_eco: $(TOP_ECO_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	$(call run_eco,$(TOP),$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS))
+
+# ------------------------------------------------------------------------------
+# Supply tap ECO
+# ------------------------------------------------------------------------------
+# Release 1.1 opens every supply tap to the north edge by a metal-only ECO of
+# the released top (eco/taps.tcl, doc/plan.rst section 10.3). It changes
+# TopMetal2, TopVia2 and the TopMetal2 fill alone, and its variant is the
+# hand-off database. The released top is still built as before.
+TAPS_RESULTS     = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/taps
+TAPS_FILL_CONFIG = $(WORK_HOME)/hull_txbf_fill_topmetal2.json
+$(shell $(FILL_RULES) $(TAPS_FILL_CONFIG) Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1)
+
+.PHONY: top_taps
+top_taps: $(TAPS_RESULTS)/6_final.odb
+
+$(TAPS_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb eco/taps.tcl
+	rm -rf $(TAPS_RESULTS)
+	mkdir -p $(TAPS_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TAPS_RESULTS)/eco_input.odb
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TAPS_RESULTS)/eco_input.sdc
+	$(TOP) FLOW_VARIANT=taps run RUN_SCRIPT=$(CURDIR)/eco/taps.tcl RUN_LOG_NAME_STEM=taps \
+	  TXBF_TAPS_FILL_CONFIG=$(TAPS_FILL_CONFIG)
+	cp $(TAPS_RESULTS)/eco_input.sdc $(TAPS_RESULTS)/6_1_fill.sdc
+	cp $(TAPS_RESULTS)/eco_input.sdc $(TAPS_RESULTS)/6_final.sdc
+	$(TOP) FLOW_VARIANT=taps do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Top
