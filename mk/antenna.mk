@@ -1,6 +1,6 @@
 # ==============================================================================
 # antenna.mk
-# Strict antenna check of a merged GDS
+# Strict antenna and TopMetal2 space checks of a merged GDS
 # ==============================================================================
 
 # The kit's antenna deck credits a diode, or any driver's diffusion, to every
@@ -12,7 +12,7 @@ ANTENNA_DIR     = $(CURDIR)/build/checks/antenna
 ANTENNA_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK    = $(ANTENNA_DIR)/antenna_strict.drc
 ANTENNA_THREADS = 4
-ANTENNA_GDS    ?= $(CURDIR)/build/flow/results/ihp-sg13g2/hull_txbf/eco/6_final.gds
+ANTENNA_GDS    ?= $(CURDIR)/build/flow/results/ihp-sg13g2/hull_txbf/taps/6_final.gds
 ANTENNA_TOP    ?= hull_txbf
 ANTENNA_CASES   = antenna_metal1_wire antenna_diode_on_metal3
 
@@ -58,3 +58,17 @@ antenna-strict-self-test:
 	  fi; \
 	  echo "antenna self-test: $$case failed the check"; \
 	done
+
+# ------------------------------------------------------------------------------
+# TopMetal2 wide line space
+# ------------------------------------------------------------------------------
+# TM2.bR between two wide lines (scripts/tm2_spacing.drc), on the same GDS
+TM2_SPACING_DIR = $(CURDIR)/build/checks/tm2_spacing
+
+.PHONY: tm2-spacing
+tm2-spacing:
+	test -f $(ANTENNA_GDS) || { echo "tm2-spacing: no file $(ANTENNA_GDS)"; exit 1; }
+	mkdir -p $(TM2_SPACING_DIR)
+	klayout -b -r scripts/tm2_spacing.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(TM2_SPACING_DIR)/$(ANTENNA_TOP).lyrdb > $(TM2_SPACING_DIR)/$(ANTENNA_TOP).log 2>&1; \
+	  status=$$?; grep '^tm2_spacing: ' $(TM2_SPACING_DIR)/$(ANTENNA_TOP).log; exit $$status

@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Four-state reset check and scan shift simulation
+# Reset, scan shift and supply tap checks
 # ==============================================================================
 
 CHECKS_DIR     = build/checks
@@ -9,7 +9,9 @@ CHECKS_CELLS   = $(CHECKS_KIT)/sg13g2_stdcell
 CHECKS_SRAM    = RM_IHPSG13_1P_256x64_c2_bm_bist
 CHECKS_RTL     = rtl/txbf_pkg.sv $(filter-out rtl/txbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECKS_RESULTS = build/flow/results/ihp-sg13g2
-CHECKS_FINAL   = $(CHECKS_RESULTS)/hull_txbf/eco/6_final.v $(CHECKS_RESULTS)/txbf_part/eco/6_final.v
+# The top's final netlist is that of its supply tap ECO, equal byte for byte
+# to the released top's, since the ECO changes supply metal and fill alone
+CHECKS_FINAL   = $(CHECKS_RESULTS)/hull_txbf/taps/6_final.v $(CHECKS_RESULTS)/txbf_part/eco/6_final.v
 
 # Gate-level netlists of hull_txbf (with the partition's) or of txbf_part alone
 NETLIST ?=
@@ -142,3 +144,60 @@ scan-sim-self-test:
 	$(call scan_build,$(SCAN_CUT))
 	grep '^chain' $(SCAN_DIR)/scan_chains.txt | grep -v traced || true
 	$(call scan_expect_failure,,cut)
+
+# ------------------------------------------------------------------------------
+# Supply tap corridors
+# ------------------------------------------------------------------------------
+TAPS_ODB       ?= $(TAPS_RESULTS)/6_final.odb
+TAPS_CHECK_DIR  = $(CHECKS_DIR)/taps
+TAPS_CHECK      = openroad -no_init -no_splash -exit scripts/check_taps.tcl
+TAPS_FAIL_LINE  = ^check_taps: ([A-Z]+_tap[0-9]+ FAIL|ERROR)
+
+# Each case with the line that the check must print for it
+TAPS_FAULTS = \
+  taps_pin_short        'VDD_tap0 FAIL .*: pin ends at y 190.00, not at the north edge' \
+  taps_fill_in_corridor 'VSS_tap1 FAIL .*: 1 fill shapes$$' \
+  taps_row_not_cut      'VSS_tap1 FAIL .*: VDD metal at x 155.00 to 380.00' \
+  taps_pin_not_metal    'VSS_tap1 FAIL .*: pin not drawn over its whole box in VSS metal$$' \
+  taps_not_joined       'VSS_tap0 FAIL .*: joins no VSS strap$$' \
+  taps_missing_pin      'ERROR 3 tap pins, expected 4$$' \
+  taps_signal_wire      'VDD_tap0 FAIL .*: trigger metal at ' \
+  taps_signal_via       'VDD_tap0 FAIL .*: trigger metal at ' \
+  taps_signal_patch     '_tap[0-9] FAIL .*: trigger metal at x 0.00 to 400.00, y 0.00 to 200.00$$' \
+  taps_row_gap          'VDD_tap1 FAIL .*: joins no VDD strap$$' \
+  taps_pin_on_other_net 'VSS_tap0 FAIL .*: pin on net VDD$$'
+
+# Case $(1) is caught when the check fails on it and every FAIL or ERROR
+# line matches $(2). A patch rectangle of unread place fails every tap.
+define taps_caught
+{ ! TAPS_ODB=$(TAPS_CHECK_DIR)/cases/$(1).odb TAPS_EXPECTED=4 $(TAPS_CHECK) > $(TAPS_CHECK_DIR)/$(1).log 2>&1 && \
+  test $$(grep -Ec '$(TAPS_FAIL_LINE)' $(TAPS_CHECK_DIR)/$(1).log) -ge 1 && \
+  test $$(grep -E '$(TAPS_FAIL_LINE)' $(TAPS_CHECK_DIR)/$(1).log | grep -Evc "$(2)") -eq 0; }
+endef
+
+.PHONY: taps-check taps-check-self-test
+taps-check:
+	test -f $(TAPS_ODB) || { echo "taps-check: no file $(TAPS_ODB)"; exit 1; }
+	TAPS_ODB=$(TAPS_ODB) $(TAPS_CHECK)
+
+# The good layout must pass and each fault must fail with its own lines
+taps-check-self-test:
+	rm -rf $(TAPS_CHECK_DIR)
+	mkdir -p $(TAPS_CHECK_DIR)
+	TAPS_CASES=$(TAPS_CHECK_DIR)/cases openroad -no_init -no_splash -exit tests/cases/taps/taps_cases.tcl \
+	  > $(TAPS_CHECK_DIR)/cases.log 2>&1 || { cat $(TAPS_CHECK_DIR)/cases.log; exit 1; }
+	TAPS_ODB=$(TAPS_CHECK_DIR)/cases/taps_good.odb TAPS_EXPECTED=4 $(TAPS_CHECK) \
+	  > $(TAPS_CHECK_DIR)/taps_good.log 2>&1 && \
+	grep '^check_taps: 4 of 4 taps pass$$' $(TAPS_CHECK_DIR)/taps_good.log || \
+	  { cat $(TAPS_CHECK_DIR)/taps_good.log; echo "taps self-test: taps_good failed the check"; exit 1; }
+	echo "taps self-test: taps_good passed the check"
+	set -- $(TAPS_FAULTS); \
+	while [ $$# -gt 0 ]; do \
+	  if ! $(call taps_caught,$$1,$$2); then \
+	    tail -n 5 $(TAPS_CHECK_DIR)/$$1.log; \
+	    echo "taps self-test: $$1 was not caught for its fault"; exit 1; \
+	  fi; \
+	  grep -E '$(TAPS_FAIL_LINE)' $(TAPS_CHECK_DIR)/$$1.log; \
+	  echo "taps self-test: $$1 failed the check"; \
+	  shift 2; \
+	done
