@@ -20,18 +20,21 @@ FLAT_PARASITICS ?= spef
 FLAT_CLOCKS     ?= propagated
 SIGNOFF_OUT     = build/signoff
 
+# The top is its supply tap ECO, whose sign-off folder is hull_txbf_taps
+FLAT_TOP_SIGNOFF = $(SIGNOFF_OUT)/hull_txbf_taps
+
 ifeq ($(FLAT_FROM),flow)
-FLAT_TOP_NETLIST    ?= $(TOP_ECO_RESULTS)/6_final.v
+FLAT_TOP_NETLIST    ?= $(TAPS_RESULTS)/6_final.v
 FLAT_PART_NETLIST   ?= $(PART_ECO_RESULTS)/6_final.v
-FLAT_TOP_SPEF_slow  ?= $(TOP_ECO_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_fast  ?= $(TOP_ECO_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_slow  ?= $(TAPS_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_fast  ?= $(TAPS_RESULTS)/6_final.spef
 FLAT_PART_SPEF_slow ?= $(PART_ECO_RESULTS)/6_final.spef
 FLAT_PART_SPEF_fast ?= $(PART_ECO_RESULTS)/6_final.spef
 else
-FLAT_TOP_NETLIST    ?= $(SIGNOFF_OUT)/hull_txbf/layout/final.v
+FLAT_TOP_NETLIST    ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_PART_NETLIST   ?= $(SIGNOFF_OUT)/txbf_part/layout/final.v
-FLAT_TOP_SPEF_slow  ?= $(SIGNOFF_OUT)/hull_txbf/parasitics/slow_1p08V_125C.spef
-FLAT_TOP_SPEF_fast  ?= $(SIGNOFF_OUT)/hull_txbf/parasitics/fast_1p32V_m40C.spef
+FLAT_TOP_SPEF_slow  ?= $(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast  ?= $(FLAT_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 FLAT_PART_SPEF_slow ?= $(SIGNOFF_OUT)/txbf_part/parasitics/slow_1p08V_125C.spef
 FLAT_PART_SPEF_fast ?= $(SIGNOFF_OUT)/txbf_part/parasitics/fast_1p32V_m40C.spef
 endif
@@ -84,12 +87,24 @@ flat_timing:
 # transcripts of make signoff_all record none, so they must be newer than the
 # files they read. A set without MANIFEST.txt is not for hand-off.
 #
-# The flow writes the top's Liberty in one session per corner, since with
-# several corners loaded the fast view gets the slow corner's clock-to-output.
-# Each library gets its corner's name, as the partition's do.
-VIEWS_DIR     = build/views
-VIEWS_CORNERS = fast typ slow
-VIEWS_CHECK   = python3 scripts/views_manifest.py --views $(VIEWS_DIR) --flat-sessions $(FLAT_SESSIONS)
+# The top's views come from its supply tap ECO. The flow writes its Liberty
+# in one session per corner, since with several corners loaded the fast view
+# gets the slow corner's clock-to-output. Each library gets its corner's
+# name, as the partition's do. The sessions run in a variant of their own,
+# whose SDC is the ECO's without the driving cell of clk, pclk and tck, since
+# write_timing_model counts that cell into every arc.
+VIEWS_DIR      = build/views
+VIEWS_CORNERS  = fast typ slow
+VIEWS_CHECK    = python3 scripts/views_manifest.py --views $(VIEWS_DIR) --flat-sessions $(FLAT_SESSIONS)
+VIEWS_VARIANT  = taps_views
+VIEWS_RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/$(VIEWS_VARIANT)
+VIEWS_DRIVERS  = ^set_driving_cell .*\[get_ports \{(clk|pclk|tck)\}\]$$
+
+# The abstract's TopMetal2 obstruction keeps clear of each supply tap pin by
+# 4.5 um, inside the fill's 4.9 um, down to the VDD row's north edge, so that
+# the notch holds no metal but the pin's
+VIEWS_PIN_MARGIN = 4.5
+VIEWS_PIN_DEPTH  = 18.0
 
 # The partition's abstract must come from its final stage. The flow's log
 # of its last abstract session names the database that was loaded.
@@ -113,29 +128,39 @@ views:
 	$(call abstract_from_final,views)
 	$(VIEWS_CHECK) --check
 
-	for corner in $(VIEWS_CORNERS); do \
-	  $(TOP) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
-	  sed -i "s/^library (hull_txbf)/library (hull_txbf_$$corner)/" $(TOP_ECO_RESULTS)/hull_txbf_$$corner.lib; \
+	rm -rf $(VIEWS_RESULTS)
+	mkdir -p $(VIEWS_RESULTS)
+	for name in 6_final.odb 6_final.spef 6_final.def 6_final.v 6_final.gds; do \
+	  ln -s $(TAPS_RESULTS)/$$name $(VIEWS_RESULTS)/$$name || exit 1; \
 	done
+	grep -Ev '$(VIEWS_DRIVERS)' $(TAPS_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	test $$(grep -Ec '$(VIEWS_DRIVERS)' $(TAPS_RESULTS)/6_final.sdc) -eq 3 || \
+	  { echo "views: the SDC does not hold one driving cell on each of clk, pclk and tck"; exit 1; }
+	for corner in $(VIEWS_CORNERS); do \
+	  $(TOP) FLOW_VARIANT=$(VIEWS_VARIANT) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
+	  sed -i "s/^library (hull_txbf)/library (hull_txbf_$$corner)/" $(VIEWS_RESULTS)/hull_txbf_$$corner.lib; \
+	done
+	python3 scripts/abstract_pin_access.py $(VIEWS_RESULTS)/hull_txbf.lef TopMetal2 $(VIEWS_PIN_MARGIN) $(VIEWS_PIN_DEPTH)
 
 	mkdir -p $(VIEWS_DIR)/txbf_part $(VIEWS_DIR)/hull_txbf
 	$(call power_netlist,txbf_part,$(PART_ECO_RESULTS))
-	$(call power_netlist,hull_txbf,$(TOP_ECO_RESULTS))
+	$(call power_netlist,hull_txbf,$(TAPS_RESULTS))
 
 	$(VIEWS_CHECK)
 
 # ------------------------------------------------------------------------------
 # Full sign-off run
 # ------------------------------------------------------------------------------
-# Sign-off of both levels as built, then the project's own checks on the
-# final netlists. Every step runs, whatever failed before it. A level passes
-# only with the verdict SIGNOFF PASS, and the floorplan check reads no
+# Sign-off of both levels as built and of the top's supply tap ECO, then the
+# project's own checks on the final databases, which are the partition's ECO
+# and the top's tap ECO. Every step runs, whatever failed before it. A level
+# passes only with the verdict SIGNOFF PASS, and the floorplan check reads no
 # pending list here, so an open item fails this run.
 SIGNOFF_ALL_DIR = build/signoff_all
 
 FLOORPLAN_PART = scripts/check_floorplan.py --odb $(PART_ECO_RESULTS)/6_final.odb \
                  --config flow/txbf_part/config.mk --limits signoff/txbf_part.limits.toml
-FLOORPLAN_TOP  = scripts/check_floorplan.py --odb $(TOP_ECO_RESULTS)/6_final.odb \
+FLOORPLAN_TOP  = scripts/check_floorplan.py --odb $(TAPS_RESULTS)/6_final.odb \
                  --config flow/hull_txbf/config.mk --limits signoff/hull_txbf.limits.toml
 # Each step's make is named through CHECK_MAKE, since make runs a recipe
 # line that names $(MAKE) itself even under 'make -n', and the step would
@@ -160,10 +185,13 @@ signoff_all:
 	rm -f $(SIGNOFF_ALL_DIR)/summary.txt
 	$(call signoff_step,txbf_part,$(call signoff_level,txbf_part))
 	$(call signoff_step,hull_txbf,$(call signoff_level,hull_txbf))
+	$(call signoff_step,hull_txbf_taps,$(call signoff_level,hull_txbf_taps))
 	$(call signoff_step,xcheck,$(CHECK_MAKE) xcheck NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,scan_sim,$(CHECK_MAKE) scan-sim NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,netlist_sim,$(CHECK_MAKE) netlist-sim NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,antenna_strict,$(CHECK_MAKE) antenna-strict)
+	$(call signoff_step,taps_check,$(CHECK_MAKE) taps-check)
+	$(call signoff_step,tm2_spacing,$(CHECK_MAKE) tm2-spacing)
 	$(call signoff_step,floorplan_part,$(FLOORPLAN_PART))
 	$(call signoff_step,floorplan_top,$(FLOORPLAN_TOP))
 	$(call signoff_step,flat_timing,$(FLAT_RUN))

@@ -41,12 +41,22 @@ TIMING_FILES = ["setup.rpt", "hold.rpt", "effective.sdc"]
 # power-pin netlist keeps every instance of the database.
 FLOW_NETLIST_LEAVES_OUT = {"CORE_SPACER", "CORE_ANTENNACELL"}
 
-FINAL_NETLISTS = [f"{RESULTS}/{TOP}/eco/6_final.v", f"{RESULTS}/{PARTITION}/eco/6_final.v"]
-ECO_TARGETS    = {PARTITION: "make part_eco", TOP: "make top_eco"}
+# The top's hand-off database is its supply tap ECO, with its own sign-off
+# configuration. The top's timing views are written in a variant of their
+# own, from an SDC without the clock ports' driving cell.
+VARIANTS       = {PARTITION: "eco", TOP: "taps"}
+SIGNOFF_NAMES  = {PARTITION: PARTITION, TOP: "hull_txbf_taps"}
+VIEWS_VARIANT  = "taps_views"
+FINAL_NETLISTS = [f"{RESULTS}/{TOP}/taps/6_final.v", f"{RESULTS}/{PARTITION}/eco/6_final.v"]
+ECO_TARGETS    = {PARTITION: "make part_eco", TOP: "make top_taps"}
 
 
-def eco(level, name):
-    return f"{RESULTS}/{level}/eco/{name}"
+def final(level, name):
+    return f"{RESULTS}/{level}/{VARIANTS[level]}/{name}"
+
+
+def signoff_folder(level):
+    return f"{SIGNOFF}/{SIGNOFF_NAMES[level]}"
 
 
 def sha256(path):
@@ -107,7 +117,7 @@ class Views:
     # of the final database that it judged is still the same file. Its
     # reports, parasitics and LVS netlist are taken on those grounds alone.
     def read_signoff(self, level):
-        folder = f"{SIGNOFF}/{level}"
+        folder = signoff_folder(level)
         if not self.need(f"{folder}/report.json", f"sign-off report of {level}"):
             return None
         try:
@@ -124,7 +134,7 @@ class Views:
 
         # The synthesis netlist that sign-off also read is no part of the set
         for path, judged in sorted(inputs.items()):
-            if not path.startswith(f"{RESULTS}/") or "/eco/" not in path:
+            if not path.startswith(f"{RESULTS}/") or not re.search(r"/(eco|taps)/", path):
                 continue
             if not os.path.isfile(path):
                 self.fail(f"{level}: {folder} judged {path}, which is missing")
@@ -145,15 +155,15 @@ class Views:
     # --------------------------------------------------------------------------
     def level_views(self, level, reports):
         report = reports[level]
-        folder = f"{SIGNOFF}/{level}"
+        folder = signoff_folder(level)
         run    = self.runs.get(level, f"signoff {folder}")
         flow   = ECO_TARGETS[level]
 
         # Layout and its database
         for name in ["6_final.odb", "6_final.gds"]:
-            if self.need(eco(level, name), f"final database of {level}"):
-                self.judged(report, level, eco(level, name), level)
-        self.add(f"{level}/{level}.gds", eco(level, "6_final.gds"), f"{flow}, judged by {run}")
+            if self.need(final(level, name), f"final database of {level}"):
+                self.judged(report, level, final(level, name), level)
+        self.add(f"{level}/{level}.gds", final(level, "6_final.gds"), f"{flow}, judged by {run}")
 
         # Abstract and timing views. The partition's are inputs of the top's
         # sign-off. The top's are written by this target from its judged
@@ -161,33 +171,34 @@ class Views:
         abstracts = [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in CORNERS]
         if level == PARTITION:
             for name in abstracts:
-                if self.need(eco(level, name), f"abstract view of {level}"):
-                    self.judged(reports[TOP], level, eco(level, name), TOP)
-                self.add(f"{level}/{name}", eco(level, name), f"make part_abstract, judged by {self.runs.get(TOP)}")
+                if self.need(final(level, name), f"abstract view of {level}"):
+                    self.judged(reports[TOP], level, final(level, name), TOP)
+                self.add(f"{level}/{name}", final(level, name), f"make part_abstract, judged by {self.runs.get(TOP)}")
         elif not self.check_only:
-            log = f"{LOGS}/{level}/eco/generate_abstract.log"
+            log = f"{LOGS}/{level}/{VIEWS_VARIANT}/generate_abstract.log"
             if self.need(log, "abstract log of the top"):
                 with open(log) as stream:
                     if not re.search(r"^load_design 6_final\.odb", stream.read(), re.M):
                         self.fail(f"{level}: {log} does not load 6_final.odb")
             for name in abstracts:
-                if self.need(eco(level, name), f"abstract view of {level}") and \
-                   os.path.isfile(eco(level, "6_final.odb")) and mtime(eco(level, name)) < mtime(eco(level, "6_final.odb")):
-                    self.fail(f"{level}: {eco(level, name)} is older than 6_final.odb")
-                self.add(f"{level}/{name}", eco(level, name), "make views, do-generate_abstract of 6_final.odb")
+                path = f"{RESULTS}/{level}/{VIEWS_VARIANT}/{name}"
+                if self.need(path, f"abstract view of {level}") and \
+                   os.path.isfile(final(level, "6_final.odb")) and mtime(path) < mtime(final(level, "6_final.odb")):
+                    self.fail(f"{level}: {path} is older than 6_final.odb")
+                self.add(f"{level}/{name}", path, "make views, do-generate_abstract of 6_final.odb")
 
         # Netlists, held to the instances that sign-off's session counted in
         # the judged database
         masters = self.masters(level)
-        if self.need(eco(level, "6_final.v"), f"netlist of {level}") and masters:
+        if self.need(final(level, "6_final.v"), f"netlist of {level}") and masters:
             kept = {name: count for name, (kind, count) in masters.items() if kind not in FLOW_NETLIST_LEAVES_OUT}
-            self.same_instances(level, eco(level, "6_final.v"), kept)
-        self.add(f"{level}/{level}.v", eco(level, "6_final.v"), flow)
+            self.same_instances(level, final(level, "6_final.v"), kept)
+        self.add(f"{level}/{level}.v", final(level, "6_final.v"), flow)
         if not self.check_only:
             power = f"{self.views}/{level}/{level}_power.v"
             if self.need(power, f"power-pin netlist of {level}") and masters:
                 self.same_instances(level, power, {name: count for name, (kind, count) in masters.items()})
-            self.add(f"{level}/{level}_power.v", eco(level, "6_final.odb"), "make views, write_verilog -include_pwr_gnd",
+            self.add(f"{level}/{level}_power.v", final(level, "6_final.odb"), "make views, write_verilog -include_pwr_gnd",
                      copied=False)
 
         # Constraints of each mode, and the files that they source
@@ -243,7 +254,7 @@ class Views:
 
     def masters(self, level):
         """Instances of each master in the database that sign-off exported."""
-        log = f"{SIGNOFF}/{level}/layout/export.log"
+        log = f"{signoff_folder(level)}/layout/export.log"
         if not self.need(log, f"sign-off layout export of {level}"):
             return {}
         masters = {}
@@ -300,8 +311,8 @@ class Views:
         if not match or int(match[2]) != sessions or int(match[1]) != sessions:
             self.fail(f"{FLAT} does not close with all {sessions} sessions passed: '{closing}'")
         for level in LEVELS:
-            read = [f"{SIGNOFF}/{level}/layout/final.v"] + \
-                   [f"{SIGNOFF}/{level}/parasitics/{corner}.spef" for corner in FLAT_CORNERS]
+            read = [f"{signoff_folder(level)}/layout/final.v"] + \
+                   [f"{signoff_folder(level)}/parasitics/{corner}.spef" for corner in FLAT_CORNERS]
             for path in read:
                 if os.path.isfile(path) and mtime(FLAT) < mtime(path):
                     self.fail(f"{FLAT} is older than {path}, which it reads")
@@ -390,7 +401,7 @@ class Views:
     # The analysis writes every pin's voltage, and its log the worst drop to
     # three digits, which the pin found here must agree with
     def ir_worst(self, level):
-        folder = f"{SIGNOFF}/{level}/ir"
+        folder = f"{signoff_folder(level)}/ir"
         lines  = [f"{'rail':<5} {'supply_V':>9} {'worst_V':>9} {'drop_mV':>8} {'drop_pct':>8}  "
                   f"{'x_um':>10} {'y_um':>10}  {'layer':<8} {'terminal':<8} instance"]
         logged = {}
@@ -448,7 +459,7 @@ class Views:
             for owner in LEVELS:
                 judged = reports[owner]["inputs"].get(source) if reports[owner] else None
                 if judged and sha256(f"{self.views}/{destination}") != judged:
-                    self.fail(f"{destination}: the copy does not hash to what {SIGNOFF}/{owner} judged")
+                    self.fail(f"{destination}: the copy does not hash to what {signoff_folder(owner)} judged")
 
     def write_manifest(self):
         rows = [(sha256(f"{self.views}/{destination}"), destination, source, run)
@@ -466,8 +477,8 @@ class Views:
         with open(f"{self.views}/MANIFEST.txt", "w") as stream:
             stream.write("# Hand-off views of hull-txbf, written by make views (scripts/views_manifest.py)\n")
             for level in LEVELS:
-                stream.write(f"# {level}: {self.verdicts[level]}, database {eco(level, '6_final.odb')} "
-                             f"{self.digest(eco(level, '6_final.odb'))}\n")
+                stream.write(f"# {level}: {self.verdicts[level]}, database {final(level, '6_final.odb')} "
+                             f"{self.digest(final(level, '6_final.odb'))}\n")
             stream.write(f"# {'sha256':<62} {'file':<{file_width}} {'source':<{source_width}} run\n")
             for digest, destination, source, run in rows:
                 stream.write(f"{digest} {destination:<{file_width}} {source:<{source_width}} {run}\n")
