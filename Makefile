@@ -170,6 +170,17 @@ $(TAPS_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb eco/taps.tcl
 	cp $(TAPS_RESULTS)/eco_input.sdc $(TAPS_RESULTS)/6_final.sdc
 	$(TOP) FLOW_VARIANT=taps do-6_report do-gds
 
+# Pictures of VSS tap 1's corridor in the released and the ECO's GDS
+TAPS_IMAGE_BOX = 1540,1300,1680,1445
+
+.PHONY: taps_image
+taps_image:
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON_EXE) scripts/taps_image.py --gds $(TOP_ECO_RESULTS)/6_final.gds --box $(TAPS_IMAGE_BOX) \
+	  --width 500 --output $(IMAGE_DIR)/hull_txbf_tap_release.png
+	$(PYTHON_EXE) scripts/taps_image.py --gds $(TAPS_RESULTS)/6_final.gds --box $(TAPS_IMAGE_BOX) \
+	  --width 500 --output $(IMAGE_DIR)/hull_txbf_tap_eco.png
+
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
@@ -343,4 +354,5 @@ include mk/checks.mk
 include mk/elaboration.mk
 include mk/netsim.mk
 include mk/handoff.mk
+include mk/arcs.mk
 include mk/ci.mk
