@@ -8,7 +8,8 @@ hull-txbf Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it, before the design work started. Findings R1 to R13 come from that
 review and S1 to S6 from a second review of the line sequencing, resets and
-memory access. Each finding is listed below with its fix, now part of
+memory access. T1 to T5 come from a review of the supply tap design of
+plan.rst section 10.3, made before the ECO script was written. Each finding is listed below with its fix, now part of
 plan.rst and interface.rst, and the test or run that covers it. A row marked
 planned names a check that has not yet run, and a row marked open names a
 check that ran and still fails.
@@ -134,14 +135,13 @@ check that ran and still fails.
      - The SRAM data and mask inputs need more hold at the slow corner than a
        small clock lead covers, so every such pin would need hold buffers.
      - minor
-     - SRAM clock lead of 0.5 to 1.0 ns, set at the clock-tree stage from the
-       hold requirement and the read path.
-     - ``flow/common/sram_clock_attach.tcl`` sets the lead from timing (0.84
-       to 0.97 ns at the slow corner on the placed partition, hold buffers
-       down from 2,306 to 282). ``signoff`` hold in every mode at every
-       corner passed on the routed partition (runs part-11e, part-13e3 and part-14e).
-       Run part-11e needed 284 hold buffers after the tree (2,263 without
-       the lead, run part-10)
+     - SRAM clock lead on a branch of its own. The window derived from the
+       macro's and the registers' Liberty is 0.88 to 3.4 ns at the slow
+       corner, and the tree builds 1.1 ns (plan.rst section 6.2).
+     - open. Part-15e was built to an earlier window of 0.5 to 1.0 ns and
+       leads by 0.69 ns on line table 1's worst input, which passes hold
+       in sign-off by +0.0068 ns (``runs/part_hold_lead.rst``). The next
+       rebuild of the partition builds the new window
    * - S1
      - A line command during a burst loaded new delays and weights into the
        shadows that the running burst was using.
@@ -188,6 +188,45 @@ check that ran and still fails.
        burst, and otherwise unloads the line. BIST clears TABLES_VALID, and
        line commands are refused until software sets it.
      - bench ``+test=registers``, ``+test=bist_apb``
+   * - T1
+     - The VSS and VDD trunk rows of each pair stand 2 um apart over the
+       whole strip, both wider than 5 um, where TopMetal2 asks 5 um between
+       wide shapes that run side by side for more than 50 um.
+     - serious
+     - The ECO takes 3 um from each VSS row on its VDD side and redraws the
+       VSS TopVia2 arrays with 8 rows of cuts.
+     - ``make tm2-spacing`` (two markers on the release's GDS, none on the
+       ECO's) and ``signoff`` drc of the ECO (run top-20t)
+   * - T2
+     - With the VSS taps east of the VDD taps and the VDD row cut next to
+       them, the pieces at the strip's ends are fed from one side and the
+       drop rises to 0.77% on both rails, close to the 0.8% limit.
+     - serious
+     - VSS tap 0 stands at the VSS row's west end with no cut, the other four
+       at an equal pitch, and each VDD tap at the centre of its piece.
+     - ``signoff`` ir of the ECO in the peak window (run top-20t)
+   * - T3
+     - A cut placed 5 um from a TopVia2 array's cut still meets the array's
+       TopMetal2 enclosure.
+     - minor
+     - Each cut keeps 5 um from the TopMetal2 of every TopVia2 array,
+       enclosure included, which is at least 5.5 um from any cut.
+     - ``signoff`` drc and lvs of the ECO (run top-20t)
+   * - T4
+     - The abstract's TopMetal2 obstruction covers the tap pins, so a chip
+       router finds no way to land on them.
+     - minor
+     - The hand-off abstract gets a notch in its TopMetal2 obstruction above
+       each tap pin, 4.5 um clear of the pin and down to the VDD row.
+     - ``make views`` (``scripts/abstract_pin_access.py`` finds 10 edge pins
+       and fails on an abstract with none)
+   * - T5
+     - The tap currents came from the release's database, and the TopVia2
+       limit was read per cut where the LEF gives it per um2.
+     - minor
+     - The current table comes from the ECO's own IR run, with 10 mA per um2
+       of TopVia2, 8.1 mA per cut.
+     - ``signoff`` ir of the ECO (run top-20t), plan.rst section 10.3
 
 The register map and the TAP are covered by ``+test=registers`` and
 ``+test=tap``. The BIST and TAP runs of the bench passed on the final flat
