@@ -481,15 +481,16 @@ skew figure of sign-off over the top's own registers is 0.19 ns (top-20e).
 4.3 SRAM Clock Lead
 -------------------
 
-Inside each partition the SRAM clock pins are on a branch of their own, which
-the clock-tree stage sets to lead the logic by 0.5 to 1.0 ns (plan.rst,
-section 6.2). On the ECO database of part-15e, measured in OpenSTA with the
-flow's extraction, the five SRAMs lead the mean register arrival by 0.88 to
-1.05 ns at the slow corner and by 0.37 to 0.47 ns at the fast corner. After
-routing, the lead of one waveform SRAM (``u_datapath/g_port[1].u_port``)
-exceeds that range by 0.05 ns at the slow corner, and its paths meet timing
-in sign-off. The lead is internal to the partition and does not change any
-port budget.
+Inside each partition the SRAM clock pins are on a branch of their own,
+which leads the logic with the window of plan.rst, section 6.2. The tree of
+part-15e was built to the earlier window of 0.5 to 1.0 ns. On the ECO
+database of part-15e, measured in OpenSTA with the flow's extraction, the
+five SRAMs lead the mean register arrival by 0.88 to 1.05 ns at the slow
+corner and by 0.37 to 0.47 ns at the fast corner. The window applies to each
+register that drives an SRAM input, and there line table 1
+(``u_line_loader/g_table[1]``) has the least hold margin, +7 ps at the slow
+corner in sign-off (``runs/part_hold_lead.rst``). The lead is internal to the
+partition and does not change any port budget.
 
 
 5 Port Budgets

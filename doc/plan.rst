@@ -338,12 +338,61 @@ valid from edge E + 2 in a register placed at the macro's pins. The macro's
 clock-to-output at the slow corner is 5.15 to 5.45 ns, which is why no logic
 stands between the pins and that register.
 
-The macros' clock pins are on their own branch of the tree, 0.5 to 1.0 ns ahead
-of the logic. The lead serves the input hold time at the slow corner, which is
-up to about 1.2 ns on ``A_DIN`` and ``A_BM``, against a clock-to-output of
-about 0.29 ns of the wrapper's registers. It also shortens the read path. It
-costs input setup, which has about 5 ns to spare. The value within this range
-is set at the clock-tree stage from the hold requirement and the read path.
+The macros' clock pins are on their own branch of the tree, ahead of the
+logic. The lead serves the macro's input hold time, which at the slow corner
+and the design's slews is about 0.95 ns on ``A_DIN``, ``A_BM`` and
+``A_BIST_DIN``, against a clock-to-output of 0.34 ns of the wrapper's
+registers (``sg13g2_sdfrbpq_1``). It also shortens the read path. It costs
+input setup and the hold of the read data at the registers that capture it.
+
+The lead is the clock arrival at a register that drives an SRAM input, less
+the arrival at that SRAM's clock pin, without derating. The window follows
+from the macro's Liberty and the kit's standard cell Liberty (revision
+0.1.4) with 5% on-chip variation and the uncertainty of section 7.1. The
+bounds of the most restrictive path of the five SRAMs of run part-15e are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Check
+     - Corner
+     - Lead (ns)
+     - At the slow corner (ns)
+   * - SRAM input hold
+     - slow
+     - at least 0.88
+     - at least 0.88
+   * - SRAM input hold
+     - fast
+     - at least 0.38
+     - at least 0.81
+   * - Read data hold at the register
+     - fast
+     - at most 1.74
+     - at most 3.4
+   * - Read data hold at the register
+     - slow
+     - at most 4.85
+     - at most 4.85
+   * - SRAM input setup
+     - slow
+     - at most 5.95
+     - at most 5.95
+   * - Read path setup
+     - slow
+     - at least -0.04
+     - at least -0.04
+
+A branch's lead at the fast corner is 0.45 to 0.52 times its lead at the
+slow corner, which converts the fast bounds. The window is therefore 0.88 to
+3.4 ns at the slow corner, set by the input hold at the slow corner and the
+read data hold at the fast corner. The clock-tree stage builds 1.1 ns from
+the earliest register that drives each SRAM and accepts 1.0 to 1.5 ns. At
+1.0 ns the input hold keeps 0.12 ns at the slow corner and 0.09 ns at the
+fast corner, which covers a change of the branch's route such as the 66 ps
+of run part-15e. The arithmetic is given in ``runs/part_hold_lead.rst``.
 
 The wrapper's address, data and mask registers have no reset. Its enables are
 cleared by a reset whose assertion is synchronized to ``clk``. Every register
@@ -790,6 +839,178 @@ therefore holds the partition's strap resistance once more, and the wider
 straps lower both levels. The top's own logic draws about 5 mW at the peak.
 The ``signoff`` IR check at both levels, with the workload's power in the peak
 window and the real taps, decides.
+
+10.3 Supply Taps
+----------------
+
+Release 1.0 put each tap pin on its trunk row. The VDD row lies north of the
+VSS row, and a row of TopMetal2 fill ran between the VDD row and the north
+edge. A chip wire on TopMetal2, the top layer, thus reached a VDD tap only
+across fill and a VSS tap not at all. Release 1.1 changes TopMetal2, TopVia2
+and their fill alone, by a metal-only ECO on the released database
+(``eco/taps.tcl``). Every cell, every signal wire and every layer up to
+TopMetal1 stay as released.
+
+The strip is cut into five equal sections of 1,414.08 um. Each section holds
+one tap of each rail, and every tap is a 20 um wide TopMetal2 pin that runs
+over its own row to the die's north edge at y 1,440.18 um. The VDD row spans
+y 1,401.86 to 1,421.86 um and x 36.80 to 7,042.80 um. The VSS row south of it
+spans x 11.80 to 7,065.60 um.
+
+The VSS corridors pass through cuts in the VDD row, so the places of the VSS
+taps decide the pieces of the VDD row. VSS tap 0 stands at the VSS row's west
+end, 5 um clear of the VDD row's end, and needs no cut. The other four follow
+at an equal pitch of 1,565 um that leaves half a pitch east of the last one.
+Each moves to the nearest place where its corridor and a 5 um gap on each
+side miss the TopMetal2 of every TopVia2 array of the VDD row, enclosure
+included. That keeps every cut at least 5.5 um from a TopVia2 cut. Each VDD
+tap then stands at the centre of its piece. No tap crosses the other rail,
+and none meets fill, since the fill is drawn again after the change and
+keeps 4.9 um from any other shape. The places follow in the table below (x
+in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Section
+     - VDD tap
+     - VSS tap
+     - VDD row cut
+   * - 0
+     - 804.80 to 824.80
+     - 11.80 to 31.80
+     - none
+   * - 1
+     - 2,377.05 to 2,397.05
+     - 1,597.80 to 1,617.80
+     - 1,592.80 to 1,622.80
+   * - 2
+     - 3,952.05 to 3,972.05
+     - 3,156.30 to 3,176.30
+     - 3,151.30 to 3,181.30
+   * - 3
+     - 5,504.80 to 5,524.80
+     - 4,747.80 to 4,767.80
+     - 4,742.80 to 4,772.80
+   * - 4
+     - 6,654.80 to 6,674.80
+     - 6,261.80 to 6,281.80
+     - 6,256.80 to 6,286.80
+
+The four cuts leave five pieces of the VDD row, each with its tap at its
+centre. Each piece stays fed through its own TopVia2 arrays as well, 21 to
+44 of them, 10 to 20 on the 14 um TopMetal1 feeds of the partition straps.
+Those feeds reach the partition straps and the lower VDD row, which is not
+cut, so the lower row carries current past every cut. The table below lists
+the pieces (x in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 18 16
+
+   * - Piece
+     - Span
+     - TopVia2 arrays
+     - On feeds
+     - VDD tap
+   * - 0
+     - 36.80 to 1,592.80
+     - 42
+     - 19
+     - 0
+   * - 1
+     - 1,622.80 to 3,151.30
+     - 41
+     - 20
+     - 1
+   * - 2
+     - 3,181.30 to 4,742.80
+     - 44
+     - 20
+     - 2
+   * - 3
+     - 4,772.80 to 6,256.80
+     - 40
+     - 19
+     - 3
+   * - 4
+     - 6,286.80 to 7,042.80
+     - 21
+     - 10
+     - 4
+
+TopMetal2 needs 5 um between shapes wider than 5 um that run side by side
+for more than 50 um (TM2.bR). Release 1.0 left the rows of each pair 2 um
+apart over the whole strip. The ECO therefore takes 3 um from each VSS row
+on its VDD side, so that the upper VSS row spans y 1,379.86 to 1,396.86 um
+and the lower one y 1,318.86 to 1,335.86 um, with the ends of the VSS stubs
+between them. Each TopVia2 array on a VSS row is drawn again with 8 rows of
+cuts in place of 10, centred on the narrower row. Beside a VSS corridor, VDD
+metal runs for at most 38.32 um, from the VDD row's south edge to the die
+edge, where the rule asks for 2 um and the cuts give 5 um. A VSS tap's edge
+stands 5 um or more from any VDD shape, so that the chip's wires of the two
+rails may run side by side at the 5 um spacing.
+
+The corridor width comes from each tap's current at 1.25 times peak load,
+against the technology LEF's DC limits (DCCURRENTDENSITY AVERAGE) of 16 mA
+per um of TopMetal2 width and 10 mA per um2 of TopVia2 cut, which is 8.1 mA
+for a 0.9 um cut. A tap's current flows from the chip wire along its
+corridor into its own row on TopMetal2 and passes no TopVia2 on the way. The
+currents below are those of the ECO's sign-off IR run in the peak window
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), summed over the
+branches that leave each source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Section
+     - VDD (mA)
+     - VSS (mA)
+     - Worst at 1.25 x (mA)
+     - Width needed (um)
+   * - 0
+     - 51.91
+     - 27.27
+     - 64.89
+     - 4.06
+   * - 1
+     - 49.86
+     - 48.63
+     - 62.33
+     - 3.90
+   * - 2
+     - 44.69
+     - 39.16
+     - 55.86
+     - 3.49
+   * - 3
+     - 40.65
+     - 48.04
+     - 60.05
+     - 3.75
+   * - 4
+     - 30.03
+     - 54.05
+     - 67.56
+     - 4.22
+
+The corridors keep the 20 um width of the release's pins, 4.7 times the
+widest need, so that a chip wire of the same width lands on the whole pin.
+The largest current of a single TopVia2 branch in that run is 4.43 mA, 5.5 mA
+at 1.25 times peak. The drop is judged by the ``signoff`` IR check of the
+ECO's database in the peak window, with each rail's sources at the north
+ends of its tap pins, and its limit stays at 0.8% per rail.
+
+The chip's grid joins each tap with a TopMetal2 wire that meets the pin's
+edge segment on the north boundary. The flow writes TopMetal2 as one
+obstruction over the whole block, so the hand-off abstract gets a notch above
+each tap pin, 4.5 um wider than the pin on each side and 18 um deep from the
+edge, which reaches the VDD row. A router may then land on each pin from the
+north. The partitions' TopMetal2 fill ends 70 um short of their
+north edges (section 10.1), below the rows, so no corridor passes over
+partition metal.
 
 
 11 Measured Sizes
