@@ -163,10 +163,12 @@ Wire length                        1,777,664 um    1,775,630 um
 Detailed routing                   42 min          20 min 42 s
 =================================  ==============  ==============
 
-The hold figure of part-15e is a removal check at the slow corner, from the
-reset synchronizer's second stage to ``part_ready``'s reset pin, which the
-ECO repairs to a margin of 30 ps. The slow corner's worst hold read 54 ps
-in part-14e. The cause of the change was not traced.
+The hold figure of part-15e is the path from line table 1's write data
+register to its SRAM's ``A_DIN[4]`` at the slow corner. The removal check to
+``part_ready``, which an earlier text of this record named here, has
++0.998 ns. The ECO repairs hold to a margin of 30 ps on its own extraction.
+The slow corner's worst hold read 54 ps in part-14e, and
+``part_hold_lead.rst`` traces the change to the SRAM's clock branch.
 
 The top of the clean build, top-19e, was not signed off. The strict antenna
 deck found 30 markers, all on the input of one repeater in the north band
