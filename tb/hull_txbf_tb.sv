@@ -2463,6 +2463,63 @@ module hull_txbf_tb;
   endtask
 
   // ==========================================================================
+  // BIST backgrounds
+  // ==========================================================================
+  // March C- ends with up(r0), so a macro holds the 0 word of the background it last ran. The solid
+  // background is 0 in every bit and the checkerboard sets bit i to i[0] xor address[0], so both halves of
+  // a checkerboard word read 0xAAAAAAAA at an even address and 0x55555555 at an odd one.
+  localparam int          BIST_KIND_CYCLES     = 2 + 2 + 5120 + 2 + 2;
+  localparam int          BIST_SOLID_CYCLES    = 2560;
+  localparam logic [31:0] CHECKER_EVEN         = 32'hAAAA_AAAA;
+  localparam logic [31:0] CHECKER_ODD          = 32'h5555_5555;
+  localparam int          BACKGROUND_LINES [4] = '{0, 1, 254, 255};
+  localparam int          BACKGROUND_WORDS [4] = '{0, 3, 508, 511};
+
+  function automatic logic [31:0] checker_word(int address);
+    return address % 2 == 0 ? CHECKER_EVEN : CHECKER_ODD;
+  endfunction
+
+  // Both ends of every table in every partition, both parities of the address
+  task automatic check_table_background(input int table_number, input bit solid, input string what);
+    logic [31:0] data;
+    int          line;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4; n++) begin
+      line = BACKGROUND_LINES[n];
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2 * PARTITIONS; k++) begin
+        int p;
+        int half;
+        p    = k / 2;
+        half = k % 2;
+        if (solid) begin
+          apb_read(table_address(p, table_number, line, half), data);
+          check(data == 32'h0 || data == 32'hFFFF_FFFF,
+                $sformatf("%s: line table p%0d t%0d line %0d half %0d reads 0x%08h, not a solid word",
+                          what, p, table_number, line, half, data));
+        end
+        else
+          apb_expect(table_address(p, table_number, line, half), checker_word(line), '1,
+                     $sformatf("%s: checkerboard in line table p%0d t%0d line %0d half %0d",
+                               what, p, table_number, line, half));
+      end
+    end
+  endtask
+
+  // APB word j is half j mod 2 of memory word j / 2
+  task automatic check_wave_background(input string what);
+    int copy;
+    int word;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 8 * PARTITIONS; n++) begin
+      copy = n / 4;
+      word = BACKGROUND_WORDS[n % 4];
+      apb_expect(wave_address(copy, word), checker_word(word / 2), '1,
+                 $sformatf("%s: checkerboard in waveform copy %0d word %0d", what, copy, word));
+    end
+  endtask
+
+  // ==========================================================================
   // Run: bist_apb
   // ==========================================================================
   task automatic wait_bist_done_apb(input string what);
@@ -2577,6 +2634,37 @@ module hull_txbf_tb;
       @(negedge clk);
     check(line_ready === 1'b0, "bist_apb: line command accepted with TABLES_VALID 0 after BIST");
     apb_expect(ADDRESS_CMD_DROP, 32'd2, 32'hFFFF, "bist_apb: CMD_DROP after a command with TABLES_VALID 0");
+
+    // Every macro holds the checkerboard, the background that ran last
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 3; t++)
+      check_table_background(t, 1'b0, "bist_apb: after BIST");
+    check_wave_background("bist_apb: after BIST");
+
+    // Core reset halfway through the solid march of line table 1, the second kind. Table 0 has finished
+    // its march and table 2 has not started, so both still hold the checkerboard.
+    apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+    start_edge = cycle;
+    while (cycle < start_edge + BIST_KIND_CYCLES + BIST_SOLID_CYCLES / 2)
+      @(negedge clk);
+    read_status(status);
+    check(status[STATUS_BIST_RUNNING] == 1'b1,
+          $sformatf("bist_apb: STATUS 0x%08h shows BIST not running before the core reset", status));
+    drive_point();
+    rst_n = 1'b0;
+    repeat (20)
+      @(negedge clk);
+    drive_point();
+    rst_n = 1'b1;
+    burst_length_set = RESET_BURST_LENGTH;
+    repeat (300)
+      @(negedge clk);
+    read_status(status);
+    check(status[STATUS_BIST_RUNNING] == 1'b0,
+          $sformatf("bist_apb: STATUS 0x%08h shows BIST running after the core reset", status));
+    check_table_background(0, 1'b0, "bist_apb: BIST cut in table 1, table 0");
+    check_table_background(1, 1'b1, "bist_apb: BIST cut in the solid march of table 1");
+    check_table_background(2, 1'b0, "bist_apb: BIST cut in table 1, table 2");
 
     // March patterns overwrote every macro
     load_waveform(shot_length(shot) > shot_length(other) ? shot_length(shot) : shot_length(other));
@@ -2924,6 +3012,17 @@ module hull_txbf_tb;
     test_mode = 1'b0;
     repeat (10)
       @(negedge clk);
+
+    // With test_mode 1 presetn reaches the bridge's flops directly, so a pulse shorter than a pclk period
+    // must still hold the next transfer until the core has closed the cut one
+    drive_point();
+    test_mode = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      short_apb_reset(i, table_address(i, 2, line, 1), $sformatf("test_mode: short presetn %0d", i));
+    drive_point();
+    test_mode = 1'b0;
+    check_line(line);
 
     // Mid-burst
     line_command(line, command_edge);
