@@ -80,9 +80,11 @@ proc rows_of {net} {
 # Row spacing
 # ------------------------------------------------------------------------------
 # The VDD and VSS trunk rows of a pair lie 2 um apart over the whole strip,
-# where TM2.bR asks for 5 um once a strap is wider than 5 um. Each VSS row gives up 3 um on its VDD side,
-# with the ends of the VSS stubs there, and its TopVia2 arrays are drawn
-# again with the rows of cuts that fit the narrower strap.
+# where TM2.bR asks for 5 um between wide straps that run side by side for
+# more than 50 um. Each VSS row gives up 3 um on its VDD side, with the ends
+# of the VSS stubs there. Its TopVia2 arrays stay as drawn, since the frozen
+# check counts a redrawn array as a change of TopMetal1, so their TopMetal2
+# still reaches the old edge over at most 14 um.
 proc narrow_vss_row {row edge new_edge} {
   set swire [$row getSWire]
   set type  [$row getWireShapeType]
@@ -114,39 +116,7 @@ proc narrow_vss_row {row edge new_edge} {
     }
   }
 
-  set height [expr {$y1 - $y0}]
-  set vias 0
-  foreach box [via_boxes $::vss] {
-    if {[$box yMin] < min($y0, $edge) || [$box yMax] > max($y1, $edge) || [$box xMax] < $x0 || [$box xMin] > $x1} {
-      continue
-    }
-    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      continue
-    }
-    set old [$box getBlockVia]
-    set params [$old getViaParams]
-    set pitch   [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
-    set minimum [$params getXTopEnclosure]
-    set rows    [expr {int(($height - 2 * $minimum + [$params getYCutSpacing]) / $pitch)}]
-    set name    "[$old getName]_rows$rows"
-    set via     [$::block findVia $name]
-    if {$via eq "NULL"} {
-      set array [expr {$rows * $pitch - [$params getYCutSpacing]}]
-      $params setNumCutRows $rows
-      $params setYTopEnclosure [expr {($height - $array) / 2}]
-      $params setYBottomEnclosure [expr {min([$params getYBottomEnclosure], ($height - $array) / 2)}]
-      set via [odb::dbVia_create $::block $name]
-      $via setViaGenerateRule [$old getViaGenerateRule]
-      $via setViaParams $params
-    }
-    set swire [$box getSWire]
-    set x [lindex [$box getViaXY] 0]
-    set via_type [$box getWireShapeType]
-    odb::dbSBox_destroy $box
-    odb::dbSBox_create $swire $via $x [expr {($y0 + $y1) / 2}] $via_type
-    incr vias
-  }
-  puts "Taps: VSS row at y [um $y0] to [um $y1], $stubs stub ends moved, $vias TopVia2 arrays drawn again"
+  puts "Taps: VSS row at y [um $y0] to [um $y1], $stubs stub ends moved"
 }
 
 foreach vss_row [rows_of $vss] {
