@@ -193,8 +193,9 @@ check that ran and still fails.
        whole strip, both wider than 5 um, where TopMetal2 asks 5 um between
        wide shapes that run side by side for more than 50 um.
      - serious
-     - The ECO takes 3 um from each VSS row on its VDD side and redraws the
-       VSS TopVia2 arrays with 8 rows of cuts.
+     - The ECO takes 3 um from each VSS row on its VDD side. The TopVia2
+       arrays stay as released, and their TopMetal2 reaches the old edge
+       over 14 um at most.
      - ``make tm2-spacing`` (two markers on the release's GDS, none on the
        ECO's) and ``signoff`` drc of the ECO (run top-20t)
    * - T2

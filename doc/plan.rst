@@ -945,8 +945,10 @@ for more than 50 um (TM2.bR). Release 1.0 left the rows of each pair 2 um
 apart over the whole strip. The ECO therefore takes 3 um from each VSS row
 on its VDD side, so that the upper VSS row spans y 1,379.86 to 1,396.86 um
 and the lower one y 1,318.86 to 1,335.86 um, with the ends of the VSS stubs
-between them. Each TopVia2 array on a VSS row is drawn again with 8 rows of
-cuts in place of 10, centred on the narrower row. Beside a VSS corridor, VDD
+between them. The TopVia2 arrays on the VSS rows stay as released, so that
+TopMetal1 is unchanged. The TopMetal2 of each array still reaches the old edge
+over its own width of 14 um at most, far less than the rule's 50 um of
+parallel run. Beside a VSS corridor, VDD
 metal runs for at most 38.32 um, from the VDD row's south edge to the die
 edge, where the rule asks for 2 um and the cuts give 5 um. A VSS tap's edge
 stands 5 um or more from any VDD shape, so that the chip's wires of the two

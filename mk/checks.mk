@@ -201,3 +201,26 @@ taps-check-self-test:
 	  echo "taps self-test: $$1 failed the check"; \
 	  shift 2; \
 	done
+
+# ------------------------------------------------------------------------------
+# Proofs for the surviving mutants
+# ------------------------------------------------------------------------------
+# Each proof in tests/cases passes only on the line DONE (PASS, rc=0). A
+# failing PDR run ends with DONE (ERROR), since the witness writer stops
+# (runs/mutants_survivors.rst).
+PROOFS     = config_requests config_turnaround test_reset
+PROOFS_DIR = build/checks/proofs
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	mkdir -p $(PROOFS_DIR)
+	failed=0; \
+	for proof in $(PROOFS); do \
+	  sby -f -d $(PROOFS_DIR)/$$proof tests/cases/$$proof/$$proof.sby > $(PROOFS_DIR)/$$proof.log 2>&1; \
+	  if grep -q 'DONE (PASS, rc=0)' $(PROOFS_DIR)/$$proof.log; then \
+	    echo "mutant-proofs: $$proof PASS"; \
+	  else \
+	    echo "mutant-proofs: $$proof FAIL, see $(PROOFS_DIR)/$$proof.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
