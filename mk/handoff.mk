@@ -91,14 +91,16 @@ flat_timing:
 # in one session per corner, since with several corners loaded the fast view
 # gets the slow corner's clock-to-output. Each library gets its corner's
 # name, as the partition's do. The sessions run in a variant of their own,
-# whose SDC is the ECO's without the driving cell of clk, pclk and tck, since
-# write_timing_model counts that cell into every arc.
+# whose SDC is the ECO's without any driving cell, since write_timing_model
+# counts a clock port's driving cell into every arc and a data input's into
+# that input's setup and hold, which the chip's own driver then adds again.
 VIEWS_DIR      = build/views
 VIEWS_CORNERS  = fast typ slow
 VIEWS_CHECK    = python3 scripts/views_manifest.py --views $(VIEWS_DIR) --flat-sessions $(FLAT_SESSIONS)
 VIEWS_VARIANT  = taps_views
 VIEWS_RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/$(VIEWS_VARIANT)
-VIEWS_DRIVERS  = ^set_driving_cell .*\[get_ports \{(clk|pclk|tck)\}\]$$
+VIEWS_CLOCKS   = ^set_driving_cell .*\[get_ports \{(clk|pclk|tck)\}\]$$
+VIEWS_DRIVERS  = ^set_driving_cell 
 
 # The abstract's TopMetal2 obstruction keeps clear of each supply tap pin by
 # 4.5 um, inside the fill's 4.9 um, down to the VDD row's north edge, so that
@@ -134,8 +136,10 @@ views:
 	  ln -s $(TAPS_RESULTS)/$$name $(VIEWS_RESULTS)/$$name || exit 1; \
 	done
 	grep -Ev '$(VIEWS_DRIVERS)' $(TAPS_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
-	test $$(grep -Ec '$(VIEWS_DRIVERS)' $(TAPS_RESULTS)/6_final.sdc) -eq 3 || \
+	test $$(grep -Ec '$(VIEWS_CLOCKS)' $(TAPS_RESULTS)/6_final.sdc) -eq 3 || \
 	  { echo "views: the SDC does not hold one driving cell on each of clk, pclk and tck"; exit 1; }
+	test $$(grep -c 'driving_cell' $(VIEWS_RESULTS)/6_final.sdc) -eq 0 || \
+	  { echo "views: a driving cell is left in the SDC of the timing models"; exit 1; }
 	for corner in $(VIEWS_CORNERS); do \
 	  $(TOP) FLOW_VARIANT=$(VIEWS_VARIANT) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
 	  sed -i "s/^library (hull_txbf)/library (hull_txbf_$$corner)/" $(VIEWS_RESULTS)/hull_txbf_$$corner.lib; \
