@@ -21,6 +21,28 @@ hull_txbf,setup_slack_ns,0.614038
 hull_txbf,synth_cells,2804
 hull_txbf,timed_endpoints,6620
 hull_txbf,wire_length_um,885100
+hull_txbf_taps,bench_cycles,51640
+hull_txbf_taps,bench_cycles_per_code,2
+hull_txbf_taps,bench_line_interval_cycles,2156.7
+hull_txbf_taps,bench_line_load_cycles,21
+hull_txbf_taps,bench_line_reload_cycles,17
+hull_txbf_taps,bench_peak_end_ns,336182
+hull_txbf_taps,bench_peak_start_ns,272384
+hull_txbf_taps,bench_trigger_latency_cycles,13
+hull_txbf_taps,bench_trigger_latency_spread_cycles,0
+hull_txbf_taps,cell_area_um2,98650.7
+hull_txbf_taps,core_area_um2,1.01154e+07
+hull_txbf_taps,die_area_um2,1.01826e+07
+hull_txbf_taps,excepted_endpoints,3010
+hull_txbf_taps,exceptions,24
+hull_txbf_taps,hold_slack_ns,0.088254
+hull_txbf_taps,max_delays_ns,7.4
+hull_txbf_taps,period_ns,7.407
+hull_txbf_taps,power_mw,234.523
+hull_txbf_taps,setup_slack_ns,0.614038
+hull_txbf_taps,synth_cells,2804
+hull_txbf_taps,timed_endpoints,6620
+hull_txbf_taps,wire_length_um,885100
 txbf_part,bench_cycles,51640
 txbf_part,bench_cycles_per_code,2
 txbf_part,bench_line_interval_cycles,2156.7
