@@ -82,9 +82,7 @@ proc rows_of {net} {
 # The VDD and VSS trunk rows of a pair lie 2 um apart over the whole strip,
 # where TM2.bR asks for 5 um between wide straps that run side by side for
 # more than 50 um. Each VSS row gives up 3 um on its VDD side, with the ends
-# of the VSS stubs there. Its TopVia2 arrays stay as drawn, since the frozen
-# check counts a redrawn array as a change of TopMetal1, so their TopMetal2
-# still reaches the old edge over at most 14 um.
+# of the VSS stubs there, and its TopVia2 arrays are drawn again inside it.
 proc narrow_vss_row {row edge new_edge} {
   set swire [$row getSWire]
   set type  [$row getWireShapeType]
@@ -116,7 +114,47 @@ proc narrow_vss_row {row edge new_edge} {
     }
   }
 
-  puts "Taps: VSS row at y [um $y0] to [um $y1], $stubs stub ends moved"
+  set vias 0
+  foreach box [via_boxes $::vss] {
+    if {[$box yMin] < min($y0, $edge) || [$box yMax] > max($y1, $edge) || [$box xMax] < $x0 || [$box xMin] > $x1} {
+      continue
+    }
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      continue
+    }
+    set old     [$box getBlockVia]
+    set params  [$old getViaParams]
+    set pitch   [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+    set minimum [$params getXTopEnclosure]
+
+    # Each array keeps its centre and its TopMetal1 shape and takes the rows
+    # of cuts that fit the narrower row about that centre. An array left as
+    # released would reach past the row, and the IR check then read 3.1% on
+    # VSS, against 0.76% with the arrays inside the row.
+    set centre  [lindex [$box getViaXY] 1]
+    set reach   [expr {min($centre - $y0, $y1 - $centre)}]
+    set rows    [expr {int((2 * ($reach - $minimum) + [$params getYCutSpacing]) / $pitch)}]
+    set name    "[$old getName]_rows$rows"
+    set via     [$::block findVia $name]
+    if {$via eq "NULL"} {
+      set old_array  [expr {[$params getNumCutRows] * $pitch - [$params getYCutSpacing]}]
+      set old_bottom [expr {$old_array + 2 * [$params getYBottomEnclosure]}]
+      set array      [expr {$rows * $pitch - [$params getYCutSpacing]}]
+      $params setNumCutRows $rows
+      $params setYTopEnclosure [expr {$reach - $array / 2}]
+      $params setYBottomEnclosure [expr {($old_bottom - $array) / 2}]
+      set via [odb::dbVia_create $::block $name]
+      $via setViaGenerateRule [$old getViaGenerateRule]
+      $via setViaParams $params
+    }
+    set swire [$box getSWire]
+    set x [lindex [$box getViaXY] 0]
+    set via_type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $via $x $centre $via_type
+    incr vias
+  }
+  puts "Taps: VSS row at y [um $y0] to [um $y1], $stubs stub ends moved, $vias TopVia2 arrays drawn again"
 }
 
 foreach vss_row [rows_of $vss] {

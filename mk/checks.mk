@@ -224,3 +224,19 @@ mutant-proofs:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Supply shapes below TopMetal2
+# ------------------------------------------------------------------------------
+# Stands in for the frozen check's exception of VSS in the tap ECO's
+# sign-off configuration. The release's database built with an earlier
+# draft of the ECO, whose TopVia2 arrays moved, gave 392 differences.
+SUPPLY_START ?= $(TOP_ECO_RESULTS)/6_final.odb
+SUPPLY_FINAL ?= $(TAPS_RESULTS)/6_final.odb
+
+.PHONY: supply-tm1
+supply-tm1:
+	mkdir -p build/checks
+	SUPPLY_START=$(SUPPLY_START) SUPPLY_FINAL=$(SUPPLY_FINAL) \
+	  openroad -no_init -no_splash -exit scripts/check_supply_tm1.tcl > build/checks/supply_tm1.log 2>&1; \
+	  status=$$?; grep '^check_supply_tm1: ' build/checks/supply_tm1.log; exit $$status

@@ -195,6 +195,7 @@ signoff_all:
 	$(call signoff_step,netlist_sim,$(CHECK_MAKE) netlist-sim NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,antenna_strict,$(CHECK_MAKE) antenna-strict)
 	$(call signoff_step,taps_check,$(CHECK_MAKE) taps-check)
+	$(call signoff_step,supply_tm1,$(CHECK_MAKE) supply-tm1)
 	$(call signoff_step,mutant_proofs,$(CHECK_MAKE) mutant-proofs)
 	$(call signoff_step,tm2_spacing,$(CHECK_MAKE) tm2-spacing)
 	$(call signoff_step,floorplan_part,$(FLOORPLAN_PART))
