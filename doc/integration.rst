@@ -173,7 +173,8 @@ below for ``hull_txbf``.
      - final layout, filled, with the partitions and the SRAMs merged
      - all
    * - ``hull_txbf.lef``
-     - abstract with pins, taps and obstructions (section 8)
+     - abstract with pins, taps and obstructions (section 8), from the tap
+       ECO's database
      - all
    * - ``hull_txbf_slow.lib``
      - timing model, library ``hull_txbf_slow``
@@ -221,7 +222,8 @@ below for ``hull_txbf``.
 The set also holds the flat timing summary and the logs of the scan, BIST and
 TAP runs on the final netlists, in ``build/views/reports``. Each timing model
 is written from the routed database with propagated clocks, in a session of
-its own corner. The SRAM inside is timed at the fast corner by the kit's model
+its own corner, from the mode's constraints without any driving cell, so
+that the chip's own drivers and clock slews apply at the pins. The SRAM inside is timed at the fast corner by the kit's model
 at -55 C.
 
 The mode constraints read ``/opt/signoff/sdc.tcl`` from the sign-off
@@ -237,32 +239,51 @@ written out.
 3.1 Taps
 --------
 
-The block has one supply, VDD and VSS. Each rail has five taps, 20 x 20 um
-pins on TopMetal2 at the centres of five equal sections of the strip. The
-taps are listed below.
+The block has one supply, VDD and VSS. Each rail has five taps, one in each
+of five equal sections of the strip of 1,414.08 um. Every tap is a 20 um wide
+TopMetal2 pin from its trunk row to the die's north edge, so that the
+abstract shows it on the boundary. The taps are listed below (x in um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 16 28 28
 
-   * - Pins
-     - x of the centres (um)
-     - y (um)
-   * - ``VDD_tap0`` to ``VDD_tap4``
-     - 707.04, 2,121.12, 3,535.20, 4,949.28, 6,363.36
-     - 1,401.86 to 1,421.86
-   * - ``VSS_tap0`` to ``VSS_tap4``
-     - the same
-     - 1,379.86 to 1,399.86
+   * - Section
+     - ``VDD_tap``
+     - ``VSS_tap``
+   * - 0
+     - 804.80 to 824.80
+     - 11.80 to 31.80
+   * - 1
+     - 2,377.05 to 2,397.05
+     - 1,597.80 to 1,617.80
+   * - 2
+     - 3,952.05 to 3,972.05
+     - 3,156.30 to 3,176.30
+   * - 3
+     - 5,504.80 to 5,524.80
+     - 4,747.80 to 4,767.80
+   * - 4
+     - 6,654.80 to 6,674.80
+     - 6,261.80 to 6,281.80
 
-Each tap lies on the upper row of the top's TopMetal2 trunk. In the final
-database of run top-20e the VDD row runs from x = 36.80 to 7,042.80 um and the
-VSS row, south of it, from 11.80 to 7,065.60 um. Between the VDD row and the
-north edge stands a row of TopMetal2 fill at y = 1,428.76 to 1,433.76 um, from
-x = 4.80 to 7,060.80 um, in both the database and the final GDS. Inside the
-block the lower trunk row meets the partitions' TopMetal1 straps, 14 um wide
-at a pitch of 75 um per net, and every partition strap is fed from the upper
-row (plan.rst, section 10.1).
+The VDD pins run from y = 1,401.86 um and the VSS pins from 1,379.86 um, both
+to the edge at 1,440.18 um. The upper VDD row spans y = 1,401.86 to
+1,421.86 um in five pieces, cut 5 um clear of each VSS pin, and the VSS row
+south of it spans y = 1,379.86 to 1,396.86 um and x = 11.80 to 7,065.60 um.
+Each VSS pin passes through its cut, and each VDD pin stands at the centre of
+its piece. Every piece is also fed from below through its own TopVia2 arrays.
+No other shape and no fill lies over a pin, and the TopMetal2 fill keeps
+4.9 um from each. Inside the block the lower trunk row meets the partitions'
+TopMetal1 straps, 14 um wide at a pitch of 75 um per net, and every
+partition strap is fed from the upper row (plan.rst, sections 10.1 and
+10.3).
+
+The chip joins each tap from the north with a TopMetal2 wire of the pin's
+width that lands on the pin's edge at the boundary. A VSS pin stands at least
+5 um from any VDD shape, so that the chip's wires of the two rails may run
+side by side at 5 um, the TopMetal2 spacing of wide wires. Every tap of a
+rail must be joined, since sign-off fed the block at all ten.
 
 3.2 Current
 -----------
@@ -300,8 +321,51 @@ less the four partitions.
      - 271
      - load of the IR limit
 
-The share of each tap was not analysed. Spread evenly over the five taps of a
-rail, a tap carries 43 mA at peak.
+The current of each tap at peak load is listed below, from sign-off's drop
+analysis of run top-20t, which feeds all ten taps at the same voltage. The
+chip's grid must carry 1.25 times these figures to each pin. The widest need
+is 67.4 mA into ``VSS_tap4``, 4.2 um of TopMetal2 at the kit's limit of 16 mA
+per um, against the pin's 20 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Section
+     - ``VDD_tap`` (mA)
+     - ``VSS_tap`` (mA)
+     - ``VDD_tap`` at 1.25 x
+     - ``VSS_tap`` at 1.25 x
+   * - 0
+     - 51.91
+     - 27.05
+     - 64.89
+     - 33.81
+   * - 1
+     - 49.86
+     - 48.55
+     - 62.33
+     - 60.69
+   * - 2
+     - 44.69
+     - 39.59
+     - 55.86
+     - 49.49
+   * - 3
+     - 40.65
+     - 48.03
+     - 50.81
+     - 60.04
+   * - 4
+     - 30.03
+     - 53.92
+     - 37.54
+     - 67.40
+
+The taps of a rail do not share the load evenly, since they stand at
+different distances from the loads. ``VSS_tap0`` lies at the strip's west
+end, and ``VDD_tap4`` feeds the shortest piece of the VDD row. A chip grid
+that feeds the taps through different resistances moves these shares.
 
 3.3 Drop
 --------
@@ -327,9 +391,9 @@ each level at peak is listed below, as a part of the slow corner's supply.
      - none
      - none
 
-Both levels are signed off with ideal taps. The top is fed at its ten tap
-points with nothing in front of them, and each partition at the north ends of
-its straps. The block therefore assumes that every tap of a rail sits at the
+Both levels are signed off with ideal taps. The top is fed at the north ends
+of its ten tap pins with nothing in front of them, and each partition at the
+north ends of its straps. The block therefore assumes that every tap of a rail sits at the
 corner's supply voltage, all five at the same voltage. The whole 2% is spent
 inside the block, so the drop of the chip's grid up to the taps, and any
 difference between the taps of one rail, is not covered by it. The chip must
@@ -364,12 +428,18 @@ the partition's straps were widened.
      - 0.55%
      - 0.49%
      - top-20e
+   * - top, peak, taps opened to the north edge
+     - 0.69%
+     - 0.75%
+     - top-20t
 
 The top's analysis feeds each partition through its supply pins, which are its
 TopMetal1 straps, from their north ends, so the top's figure counts the
 partition's strap resistance once more. With 5 um straps both levels missed
 their share at peak. With 14 um straps each level stays within its share on
-both rails.
+both rails. The tap ECO feeds each rail at the north ends of its pins, and
+the cuts of the VDD row and the places of the taps add 0.14 points on VDD and
+0.26 on VSS (``runs/top_taps.rst``).
 
 
 4 Clocks
@@ -804,8 +874,8 @@ obstructs.
      - obstructed
    * - TopMetal2
      - fill, ending 70 um short of the north edge
-     - trunk rows, stubs and taps, fill
-     - obstructed
+     - trunk rows, stubs and tap pins, fill
+     - obstructed, with a notch above each tap pin
 
 Every layer carries density fill. The partitions' signals stay on Metal1 to
 Metal5, with routed wires on Metal2 and above. Their own abstract obstructs
@@ -815,7 +885,10 @@ TopMetal1 signals and uses TopMetal2 for power only.
 
 The top's abstract obstructs every layer from Metal1 to TopMetal2 over the
 full height of the outline, from the west to the east edge of the core, so
-the chip can route nothing over the block. On the final outline that is
+the chip can route nothing over the block. The one exception is a notch in
+the TopMetal2 obstruction above each tap pin, 4.5 um wider than the pin on
+each side and 18 um deep from the north edge, in which only the pin lies. On
+the final outline the obstructions are
 x = 4.80 to 7,065.60 um and y = 0 to 1,440.18 um on each layer, which leaves
 open only the 4.80 um between each end of the core and the die edge. The
 abstract of run top-20e is written by ``make views`` and was not read for
@@ -836,19 +909,15 @@ check must read the merged GDS.
 
 The following was not checked, or rests on an estimate.
 
-* The taps are reached only from TopMetal2, the top layer. A wire from the
-  north edge crosses the fill row of section 3.1 to reach a VDD tap, and
-  cannot reach a VSS tap without crossing the VDD row. The VSS row is open to
-  a wire in its own plane only at its west and east ends. A bump or a pad
-  opening placed on a tap reaches it from above, which is the only way to the
-  VSS taps that does not cross the VDD row. How the chip's grid joins the VSS
-  taps, and whether it may cross the fill row, is not settled.
+* The chip's wires to the tap pins were not drawn or checked here. Inside
+  the block each pin's corridor was checked by ``make taps-check``, and the
+  spacing of the wide TopMetal2 rows by ``make tm2-spacing``, on run top-20t.
 * The pins of the top's own ports stand 0.96 or 1.44 um apart, against 2.88
   or 3.36 um on the earlier outline of run top-18e2. Run top-20e routed them
   inside the block, and its routing and DRC passed in sign-off. The chip's
   wires to them were not checked.
-* The drop is static only. Dynamic drop and current density were not judged,
-  and the current of each tap was not analysed.
+* The drop is static only. Dynamic drop was not judged, and current density
+  only for the tap pins (section 3.2).
 * Timing takes the corner's voltage at every cell and is not derated for the
   static drop.
 * Peak power rests on a workload run without cell delays, so glitch power is

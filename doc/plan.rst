@@ -945,10 +945,10 @@ for more than 50 um (TM2.bR). Release 1.0 left the rows of each pair 2 um
 apart over the whole strip. The ECO therefore takes 3 um from each VSS row
 on its VDD side, so that the upper VSS row spans y 1,379.86 to 1,396.86 um
 and the lower one y 1,318.86 to 1,335.86 um, with the ends of the VSS stubs
-between them. The TopVia2 arrays on the VSS rows stay as released, so that
-TopMetal1 is unchanged. The TopMetal2 of each array still reaches the old edge
-over its own width of 14 um at most, far less than the rule's 50 um of
-parallel run. Beside a VSS corridor, VDD
+between them. Each of the 196 TopVia2 arrays on the VSS rows is drawn again
+with 7 rows of cuts in place of 10 about its own centre, so that its cuts and
+its TopMetal2 lie inside the narrower row. Its TopMetal1 shape stays as
+released. Beside a VSS corridor, VDD
 metal runs for at most 38.32 um, from the VDD row's south edge to the die
 edge, where the rule asks for 2 um and the cuts give 5 um. A VSS tap's edge
 stands 5 um or more from any VDD shape, so that the chip's wires of the two
@@ -959,9 +959,10 @@ against the technology LEF's DC limits (DCCURRENTDENSITY AVERAGE) of 16 mA
 per um of TopMetal2 width and 10 mA per um2 of TopVia2 cut, which is 8.1 mA
 for a 0.9 um cut. A tap's current flows from the chip wire along its
 corridor into its own row on TopMetal2 and passes no TopVia2 on the way. The
-currents below are those of the ECO's sign-off IR run in the peak window
-(``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), summed over the
-branches that leave each source.
+currents below are those of the sign-off IR run of the ECO's database
+(run top-20t) in the peak window, summed by ``scripts/tap_currents.py`` from
+``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` over the branches that
+leave each tap pin.
 
 .. list-table::
    :header-rows: 1
@@ -974,29 +975,29 @@ branches that leave each source.
      - Width needed (um)
    * - 0
      - 51.91
-     - 27.27
+     - 27.05
      - 64.89
      - 4.06
    * - 1
      - 49.86
-     - 48.63
+     - 48.55
      - 62.33
      - 3.90
    * - 2
      - 44.69
-     - 39.16
+     - 39.59
      - 55.86
      - 3.49
    * - 3
      - 40.65
-     - 48.04
-     - 60.05
+     - 48.03
+     - 60.04
      - 3.75
    * - 4
      - 30.03
-     - 54.05
-     - 67.56
-     - 4.22
+     - 53.92
+     - 67.40
+     - 4.21
 
 The corridors keep the 20 um width of the release's pins, 4.7 times the
 widest need, so that a chip wire of the same width lands on the whole pin.
