@@ -125,12 +125,15 @@ The release is signed off. The items below stay open.
 
 * The VSS taps lie south of the VDD trunk row on TopMetal2, so the chip
   reaches them only through a bump or pad opening above them.
-* The partition's worst hold is a removal check of +7 ps at the slow corner,
-  against +54 ps in part-14e, for a reason not traced.
+* The partition's worst hold is +7 ps at the slow corner, at the data input
+  of line table 1's SRAM, against +54 ps in part-14e. That SRAM's clock
+  branch was routed partly on Metal3 and arrives 66 ps later. With the kit's
+  standard cell Liberty of revision 0.1.4 the path misses by 24 ps.
 * An OpenRCX split of a spare tie net without junctions (run part-13e) was
   not reduced to a small case.
-* One waveform SRAM's clock leads its registers by 1.046 ns at the slow
-  corner, beyond the plan's window of 0.5 to 1.0 ns, with its paths passing.
+* The SRAM clock lead was built to a window of 0.5 to 1.0 ns, which admits
+  leads at which the SRAM input hold fails. The window derived again is 0.88
+  to 3.4 ns at the slow corner, and the next rebuild builds 1.1 ns.
 * Eleven mutants survive above the limits and have no further tests.
 
 6 Rebuilding

@@ -24,7 +24,9 @@ Runs top-16 and top-16e used commit 06da1c5, and top-16f the fill rule of
 commit c5eea4d on the routed database of top-16e. Runs part-14 to top-17e
 are ``make signoff`` from a clean checkout of commit cb8e04f, top-18 and
 top-18e the input-port diodes of commit 31362e8, and top-18e2 the top's ECO
-hold margin of commit 1b26004. Runs part-15 to top-19e are ``make signoff``
+hold margin of commit 1b26004. Run top-20t is the supply tap ECO of commit
+ab67b09 on top-20e, rebuilt with both levels from a clean checkout of
+commit 8416850. Runs part-15 to top-19e are ``make signoff``
 from a clean checkout of commit 3e12c01, probe top-19p ran that commit's top
 to global route on the views of part-14e, and top-20 and top-20e are top-19
 routed again with the repeater diodes of commit e825f2e. The signoff
@@ -508,9 +510,20 @@ the detailed router's own.
      - 0
      - 0 (signoff drc), 0 strict antenna markers
      - 90%
+   * - `Supply taps to the north edge <top_taps.rst>`_
+     - top-20t
+     - hull_txbf
+     - metal-only ECO of top-20e, full signoff
+     - +0.614 signoff, all modes
+     - 0
+     - +0.088 signoff, all modes
+     - 0
+     - 0 (signoff drc)
+     - 90%
 
 The runs of ``signoff`` on the top's function checks are listed below. Run
-fn-1 used the bench of commit 53814cf and run fn-2 that of commit b0cb59f.
+fn-1 used the bench of commit 53814cf, run fn-2 that of commit b0cb59f and
+run fn-3 that of commit af91bd6.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +540,24 @@ fn-1 used the bench of commit 53814cf and run fn-2 that of commit b0cb59f.
      - fn-2
      - bench, mutants
      - bench 11 of 11 runs, mutants 26 of 30 and 19 of 20 (pass)
+   * - `Surviving mutants <mutants_survivors.rst>`_
+     - fn-3
+     - bench, mutants, coverage at both levels
+     - partition 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (pass),
+       eight survivors with proofs or arguments
+
+The analyses below read released databases and rebuilt nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Database
+     - Result
+   * - `Worst hold path and SRAM clock lead <part_hold_lead.rst>`_
+     - part-14e, part-15e
+     - worst hold +0.0068 ns at line table 1's ``A_DIN[4]``, lead window
+       0.88 to 3.4 ns at the slow corner
 
 2 Pictures
 ==========

@@ -1,0 +1,223 @@
+=================================================
+Run top-20t: supply taps opened to the north edge
+=================================================
+
+1 Run
+=====
+
+``make all NUM_CORES=8`` rebuilt both levels from a clean checkout of commit
+8416850 on a new build machine, in 2 h 4 min with other runs beside it. The
+flow of part-15e and top-20e there equals that of release 1.0 (commit
+28f2f20). The partition's sign-off of the rebuilt part-15e passed its record
+group, 24 of 24 figures within the bars of ``runs/signoff.csv``. Run top-20t is
+the metal-only ECO of top-20e's final database by ``eco/taps.tcl``
+(``make top_taps``, 2 min 20 s), built again at commit ab67b09 after the two
+fixes of section 3. It writes the flow variant ``taps`` with its reports and
+merged GDS. The ECO's log gives the rows, taps and pieces below.
+
+.. code-block:: text
+
+   Taps: VSS row at y 1379.86 to 1396.86, 92 stub ends moved, 97 TopVia2 arrays drawn again
+   Taps: VSS row at y 1318.86 to 1335.86, 92 stub ends moved, 99 TopVia2 arrays drawn again
+   Taps: VDD row x 36.80 to 7042.80, y 1401.86 to 1421.86
+   Taps: 188 TopVia2 arrays on the VDD row
+   Taps: section 0  VDD    804.80 to    824.80  VSS     11.80 to     31.80
+   Taps: section 1  VDD   2377.05 to   2397.05  VSS   1597.80 to   1617.80
+   Taps: section 2  VDD   3952.05 to   3972.05  VSS   3156.30 to   3176.30
+   Taps: section 3  VDD   5504.80 to   5524.80  VSS   4747.80 to   4767.80
+   Taps: section 4  VDD   6654.80 to   6674.80  VSS   6261.80 to   6281.80
+   Taps: 3591 TopMetal2 fill shapes removed
+   Taps: VDD row piece     36.80 to   1592.80 with 42 TopVia2 arrays
+   Taps: VDD row piece   1622.80 to   3151.30 with 41 TopVia2 arrays
+   Taps: VDD row piece   3181.30 to   4742.80 with 44 TopVia2 arrays
+   Taps: VDD row piece   4772.80 to   6256.80 with 40 TopVia2 arrays
+   Taps: VDD row piece   6286.80 to   7042.80 with 21 TopVia2 arrays
+   Taps: 3529 TopMetal2 fill shapes drawn
+
+The pictures below show VSS tap 1 and the cut of the VDD row around it, in
+top-20e and in top-20t (``make taps_image``). TopMetal2 is pink, the tap pin
+green, TopVia2 blue, TopMetal1 grey and TopMetal2 fill yellow.
+
+.. image:: hull_txbf_tap_release.png
+
+.. image:: hull_txbf_tap_eco.png
+
+
+2 Design
+========
+
+The access design is that of plan.rst section 10.3, after the review of
+design_review.rst rows T1 to T5. An earlier draft put each VSS tap east of
+its VDD tap and cut the VDD row beside it. Its probe read 0.77% on both
+rails, since the end pieces of the VDD row were fed from one side. The plan's
+design puts VSS tap 0 at the VSS row's west end with no cut, the other four
+VSS taps at an equal pitch, and each VDD tap at the centre of its piece. The
+probe databases of the drafts were not kept.
+
+
+3 Cause and Fix
+===============
+
+The first ECO drew each TopVia2 array of the narrowed VSS rows again with 8
+rows of cuts, centred on the narrower row. The frozen check failed on one
+array, whose TopMetal1 shape had moved with its centre.
+
+.. code-block:: text
+
+   FAIL  frozen       19 of 20 items passed
+         fail layer/TopMetal1: 1 changes: VSS (via6_7_14000_20000_10_7_1960_1960_rows8 new at 176.88 1327.36)
+
+The same array with a bottom offset that kept its TopMetal1 shape in place,
+and then with 7 rows about its own centre, failed the same way, although
+OpenDB gave the same TopMetal1 box as the release for it. The check counts a
+redrawn array as a TopMetal1 change. Commit ea56530 therefore kept every array
+as released. Frozen then passed, but the IR check failed on VSS.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 3.1227 % (at most 0.8), 33.7 mV at u_part3 (6191.64, 689.841)
+
+The kept arrays reach 3 um past the narrowed row, and their outer cuts stand
+outside it. A probe of the first draft's database, with its arrays inside
+the row, read 0.764% on VSS. Why the drop analysis lost most of the kept
+arrays' conduction was not traced. Commit ab67b09 draws each array again with
+7 rows of cuts about its own centre. Its cuts and TopMetal2 lie inside the
+row, and its TopMetal1 shape is that of the release. The configuration
+excepts VSS from the frozen check with that reason, and ``make supply-tm1``
+(``scripts/check_supply_tm1.tcl``) stands in for the exception. It compares
+every VDD and VSS shape on Metal1 to TopMetal1, wires and via shapes as
+absolute boxes, between the release's database and the ECO's.
+
+.. code-block:: text
+
+   check_supply_tm1: 65816 and 65816 shapes, 0 differences      (top-20t)
+   check_supply_tm1: 65816 and 65816 shapes, 392 differences    (first draft)
+
+
+4 Results
+=========
+
+The frozen check passed 21 of 21 items with the exception of VSS noted. No
+cell was added, removed, resized or moved, and the three nets rerouted are
+VDD, VSS and the TopMetal2 fill. The ECO's recorded figures (timing, area,
+wire length, power and the bench) equal those of top-20e.
+
+.. code-block:: text
+
+   PASS  frozen       21 of 21 items passed
+         note: layer/TopMetal1: frozen.except allows 1 changes
+   cells_added 0  cells_removed 0  cells_resized 0  cells_moved 0  nets_rerouted 3
+
+The drop and the current of each tap at peak load are compared below. Both
+come from sign-off's IR check in the peak window, run on top-20e at commit
+ab67b09 with ``--only ir`` and on top-20t. The currents are summed by
+``scripts/tap_currents.py`` over the branches that leave each tap's source
+box. Release 1.0 fed each tap at its pin on the row, release 1.1 at the north
+end of its pin.
+
+==============================  ===============  ===============
+Figure                          top-20e          top-20t
+==============================  ===============  ===============
+Drop at peak, VDD               0.554%           0.692%
+Drop at peak, VSS               0.489%           0.754%
+VDD taps 0 to 4 (mA)            44.72, 43.06,    51.91, 49.86,
+                                40.89, 44.06,    44.69, 40.65,
+                                44.41            30.03
+VSS taps 0 to 4 (mA)            45.40, 42.55,    27.05, 48.55,
+                                41.45, 42.13,    39.59, 48.03,
+                                45.62            53.92
+Largest tap at 1.25 x peak      57.0 mA          67.4 mA
+Largest TopVia2 branch          --               4.43 mA
+Taps reaching the north edge    0 of 10          10 of 10
+TopMetal2 spacing markers       2                0
+==============================  ===============  ===============
+
+Each rail carries 217.14 mA in both runs. The worst VSS point moved from the
+top's west region to ``u_part2``, and the worst VDD point stayed at
+``clock_edge_channel_3``. VSS keeps 0.046 points of margin to its limit of
+0.8%. At 1.25 times peak the largest tap needs 4.2 um of TopMetal2 at 16 mA
+per um, and the largest TopVia2 branch carries 5.5 mA against 8.1 mA per cut.
+
+The tap check (``make taps-check``) passes all ten taps of top-20t and fails
+all ten of top-20e.
+
+.. code-block:: text
+
+   check_taps: VDD_tap0 FAIL x 697.04 to 717.04, y 1401.86 to 1421.86: pin ends at y 1421.86, not at the north edge 1440.18; 2 fill shapes
+   check_taps: VSS_tap0 FAIL x 697.04 to 717.04, y 1379.86 to 1399.86: pin ends at y 1399.86, not at the north edge 1440.18; VDD metal at x 36.80 to 7042.80, y 1401.86 to 1421.86; 2 fill shapes
+   check_taps: 0 of 10 taps pass                                (top-20e)
+   check_taps: VSS_tap1 PASS x 1597.80 to 1617.80, y 1379.86 to 1440.18
+   check_taps: 10 of 10 taps pass                               (top-20t)
+
+The TopMetal2 spacing deck (``make tm2-spacing``) marks both row pairs of
+top-20e and nothing in top-20t.
+
+.. code-block:: text
+
+   tm2_spacing: 1145 TopMetal2 polygons, 91 wide, 2 markers     (top-20e)
+   tm2_spacing: marker (36.8,1313.86;7056.5,1313.86)|(7061.083,1315.86;32.217,1315.86)
+   tm2_spacing: marker (32.217,1399.86;7047.383,1399.86)|(7042.8,1401.86;36.8,1401.86)
+   tm2_spacing: 1159 TopMetal2 polygons, 95 wide, 0 markers     (top-20t)
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` at commit ab67b09 gave
+SIGNOFF PASS on ``hull_txbf_taps`` (31 groups passed, the record compared
+24 of 24 figures), as on ``txbf_part`` (29) and ``hull_txbf`` (30). The
+own checks that had finished at this record's commit passed: the reset
+check, scan shift and the BIST and TAP netlist runs on the ECO's netlist,
+which equals top-20e's byte for byte. The DRC of top-20t took 54 min.
+
+.. code-block:: text
+
+   PASS  frozen       21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS hull_txbf_taps: 31 passed; not applicable: lock, rebuilt, faults
+
+The strict antenna deck read 0 markers in 31 rules and the floorplan check
+passed 8 of 8 on the first ECO database of commit ea56530, whose cells and
+signal wires are the same. Their runs on top-20t in the release run had not
+finished when this record was written.
+
+
+5 Timing Models
+===============
+
+``make views`` was not run on top-20t, so the hand-off models were not
+compared. Models written in scratch by the same commands, from the ECO's
+database and SPEF, were compared with flat timing on the flow's extraction
+by ``make arc_compare`` in mode ``func``. The differences (model less flat,
+ns) are listed below, first for models written with the driving cells of
+the flow's SDC on the data inputs, then without any driving cell, as
+``make views`` now writes them.
+
+=================  ===========  ===========  ===========  ===========
+Group, slow        Setup, with  Hold, with   Setup, none  Hold, none
+=================  ===========  ===========  ===========  ===========
+line inputs        -0.035       +0.031       +0.030       -0.029
+trig               -0.064       +0.064       +0.056       -0.056
+APB inputs         -0.059       +0.023       +0.048       -0.023
+tdi, tms           -0.148       +0.100       +0.082       -0.077
+=================  ===========  ===========  ===========  ===========
+
+With the driving cell the models count the chip's driver twice and are
+optimistic for hold by up to 100 ps. Without it they are optimistic for
+setup by up to 82 ps and pessimistic for hold. The cause of the remaining
+difference was not traced. The outputs agree within 2 ps, except
+``pulse_code``, which the models give up to 33 ps early at the slow corner,
+since the partition's view was written with an ideal clock transition at
+its ``clk`` pin. At the fast corner every difference is 22 ps or less.
+
+
+6 Not Checked
+=============
+
+* The chip's wires to the tap pins were not drawn. The pins were checked
+  inside the block only.
+* The frozen check excepts VSS on every held layer. ``make supply-tm1``
+  compares the supply shapes on Metal1 to TopMetal1, which covers VSS on
+  those layers, and the frozen check still covers every other net.
+* The cause of the drop analysis's 3.1% with the kept arrays was not traced.
+* The drop is static. The shares of the taps hold for taps at one voltage.
