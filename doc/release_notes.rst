@@ -2,16 +2,109 @@
 hull-txbf Release Notes
 =========================
 
-1 Release 1.0
+1 Release 1.1
 =============
 
-Release 1.0 of hull-txbf is the commit tagged ``v1.0``. It holds
+Release 1.1 of hull-txbf was built and signed off at commit ab67b09. The
+commits after it change documents and records only. It changes the top by a
+metal-only ECO and leaves the RTL, the partition and the released top's
+flow as they were, so that ``make`` still builds part-15e and top-20e.
+
+1.1 Changes
+-----------
+
+The changes of release 1.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Change
+     - Why
+     - Runs and checks
+   * - Supply taps opened to the north edge on TopMetal2 by a scripted ECO
+       of the released top (``eco/taps.tcl``, ``make top_taps``)
+     - A chip wire from the north edge reached a VDD tap only across fill
+       and a VSS tap not at all.
+     - top-20t, ``signoff run signoff/hull_txbf_taps.toml`` with its frozen
+       table, ``make taps-check``
+   * - Each VSS trunk row 3 um narrower on its VDD side
+     - The rows of each pair stood 2 um apart over the whole strip, where
+       TopMetal2 asks 5 um between wide straps on a long parallel run.
+     - ``make tm2-spacing`` (2 markers on top-20e, none on top-20t)
+   * - Hand-off views from the ECO's database, Liberty written without the
+       clock ports' driving cell, TopMetal2 obstruction notched above the
+       tap pins
+     - The timing models counted the driving cell into every arc, and the
+       obstruction covered the pins.
+     - ``make views``, ``make arc_compare``
+   * - Bench checks of the BIST backgrounds and of short ``presetn`` pulses
+       in test mode, proofs for the other survivors
+     - Eleven mutants survived without a further test.
+     - ``runs/mutants_survivors.rst``, ``make mutant-proofs``
+   * - Worst hold of the partition named as sign-off reports it, SRAM lead
+       window derived again
+     - The documents named a removal check of +7 ps that has +0.998 ns.
+     - ``runs/part_hold_lead.rst``, plan.rst section 6.2
+
+1.2 Runs
+--------
+
+The release rests on the runs listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - How it was made
+     - Result
+   * - part-15e, top-20e, top-20t
+     - ``make all NUM_CORES=8`` from a clean checkout of commit 8416850,
+       and the ECO again at commit ea56530
+     - part-15e and top-20e repeat release 1.0, top-20t is the ECO
+   * - sign-off, record
+     - ``signoff run --record`` of ``hull_txbf_taps`` at commit 9cf5332
+     - figures of top-20t in ``runs/signoff.csv``
+   * - sign-off, release
+     - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` at commit
+       ab67b09 on the same checkout
+     - SIGNOFF PASS on ``txbf_part``, ``hull_txbf`` and ``hull_txbf_taps`` (29, 30 and 31 groups)
+
+1.3 Figures
+-----------
+
+The figures that release 1.1 changes are listed below. All others are those
+of release 1.0.
+
+=====================================  ============  ============
+Figure                                 top-20e       top-20t
+=====================================  ============  ============
+Static IR drop at peak, VDD and VSS    0.55%, 0.49%  0.69%, 0.75%
+Taps reaching the north edge           0 of 10       10 of 10
+TopMetal2 spacing markers              2             0
+Mutants caught, partition              26/30, 18/20  28/30, 18/20
+Mutants caught, top                    26/30, 19/20  27/30, 19/20
+=====================================  ============  ============
+
+1.4 Open Items
+--------------
+
+The open items of release 1.1 are listed in the README's section 1. The
+hand-off set was not built from top-20t with ``make views`` in the release
+run, and the timing models were compared with flat timing on scratch models
+only (``runs/top_taps.rst``, section 5).
+
+2 Release 1.0
+=============
+
+Release 1.0 of hull-txbf is commit 28f2f20. It holds
 the full design of both levels at 7.407 ns, the constraints, the flow and its
 hooks, the sign-off configurations with the specification's limits, and the
 documents. Both levels were built by ``make signoff`` from a clean checkout and
 give SIGNOFF PASS with ``signoff run --release``.
 
-2 Contents
+3 Contents
 ==========
 
 The release contains the files listed below. The built views and reports are
@@ -46,7 +139,7 @@ them from it.
        timing and IR reports, flat timing and the netlist runs, with
        ``MANIFEST.txt``
 
-3 Runs
+4 Runs
 ======
 
 The release rests on the runs listed below. Their records are in ``runs/``.
@@ -82,7 +175,7 @@ The release rests on the runs listed below. Their records are in ``runs/``.
      - 315 files in ``build/views``, each traced to its run in
        ``MANIFEST.txt``
 
-4 Figures
+5 Figures
 =========
 
 The main figures of the release are listed below. The README's table holds
@@ -118,7 +211,7 @@ Flat timing of the top with all four partitions passed in all six sessions
 (+0.599 ns setup and +0.016 ns hold at the slow corner, +2.955 and +0.034 ns
 at the fast corner).
 
-5 Open Items
+6 Open Items
 ============
 
 The release is signed off. The items below stay open.
@@ -136,7 +229,7 @@ The release is signed off. The items below stay open.
   to 3.4 ns at the slow corner, and the next rebuild builds 1.1 ns.
 * Eleven mutants survive above the limits and have no further tests.
 
-6 Rebuilding
+7 Rebuilding
 ============
 
 The release is rebuilt from its checkout with the tools of the README's
