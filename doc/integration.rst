@@ -891,7 +891,7 @@ each side and 18 um deep from the north edge, in which only the pin lies. On
 the final outline the obstructions are
 x = 4.80 to 7,065.60 um and y = 0 to 1,440.18 um on each layer, which leaves
 open only the 4.80 um between each end of the core and the die edge. The
-abstract of run top-20e is written by ``make views`` and was not read for
+abstract of run top-20t is written by ``make views`` and was not read for
 these figures. They are derived from the outline of top-20e and from the
 abstract that the flow's command wrote for top-18e2, whose obstructions took
 the same form on the earlier outline.
@@ -922,10 +922,12 @@ The following was not checked, or rests on an estimate.
   static drop.
 * Peak power rests on a workload run without cell delays, so glitch power is
   left out.
-* The top's timing models are written from the flow's constraints, which drive
-  ``clk``, ``pclk`` and ``tck`` with an sg13g2_buf_8, so every arc of
-  ``hull_txbf_*.lib`` includes that driver. The models were not compared with
-  flat timing.
+* The top's timing models are written from the flow's constraints without
+  any driving cell. Scratch models written the same way differ from flat
+  timing by up to 82 ps for setup (optimistic) and 77 ps for hold
+  (pessimistic) at the inputs, and by 33 ps on ``pulse_code``, at the slow
+  corner (``runs/top_taps.rst``, section 5). The hand-off models of top-20t
+  were not compared.
 * No skew between the ``clk`` and ``pclk`` ports is budgeted for the ``shift``
   mode. Sign-off drove both from ideal sources of the same edge.
 * Sign-off holds ``scan_en`` constant in each mode, so its change between
