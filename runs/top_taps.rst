@@ -162,10 +162,10 @@ top-20e and nothing in top-20t.
 
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` at commit ab67b09 gave
 SIGNOFF PASS on ``hull_txbf_taps`` (31 groups passed, the record compared
-24 of 24 figures), as on ``txbf_part`` (29) and ``hull_txbf`` (30). The
-own checks that had finished at this record's commit passed: the reset
-check, scan shift and the BIST and TAP netlist runs on the ECO's netlist,
-which equals top-20e's byte for byte. The DRC of top-20t took 54 min.
+24 of 24 figures), as on ``txbf_part`` (29) and ``hull_txbf`` (30). All 14
+steps of the run passed in 182 min 40 s. The reset check, scan shift and the
+BIST and TAP netlist runs read the ECO's netlist, which equals top-20e's
+byte for byte. The DRC of top-20t took 54 min.
 
 .. code-block:: text
 
@@ -176,10 +176,16 @@ which equals top-20e's byte for byte. The DRC of top-20t took 54 min.
    PASS  record       24 of 24 items passed
    SIGNOFF PASS hull_txbf_taps: 31 passed; not applicable: lock, rebuilt, faults
 
-The strict antenna deck read 0 markers in 31 rules and the floorplan check
-passed 8 of 8 on the first ECO database of commit ea56530, whose cells and
-signal wires are the same. Their runs on top-20t in the release run had not
-finished when this record was written.
+The own checks of the release run on top-20t are listed below.
+
+.. code-block:: text
+
+   antenna: 0 markers in 31 rules
+   check_taps: 10 of 10 taps pass
+   check_supply_tm1: 65816 and 65816 shapes, 0 differences
+   tm2_spacing: 1159 TopMetal2 polygons, 95 wide, 0 markers
+   check_floorplan: 8 passed, 0 failed, 0 open or not judged
+   flat_timing: 6 of 6 sessions pass   (slow +0.599 setup, +0.016 hold; fast +2.955, +0.034)
 
 
 5 Timing Models
