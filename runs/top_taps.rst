@@ -191,8 +191,9 @@ The own checks of the release run on top-20t are listed below.
 5 Timing Models
 ===============
 
-``make views`` was not run on top-20t, so the hand-off models were not
-compared. Models written in scratch by the same commands, from the ECO's
+``make views`` on top-20t after the release run wrote 315 parts with their
+manifest, and put 10 notches of 18 um into the abstract's TopMetal2
+obstruction. Its models were not yet compared with flat timing. Models written in scratch by the same commands, from the ECO's
 database and SPEF, were compared with flat timing on the flow's extraction
 by ``make arc_compare`` in mode ``func``. The differences (model less flat,
 ns) are listed below, first for models written with the driving cells of
