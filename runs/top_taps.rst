@@ -193,7 +193,21 @@ The own checks of the release run on top-20t are listed below.
 
 ``make views`` on top-20t after the release run wrote 315 parts with their
 manifest, and put 10 notches of 18 um into the abstract's TopMetal2
-obstruction. Its models were not yet compared with flat timing. Models written in scratch by the same commands, from the ECO's
+obstruction. ``make arc_compare`` then compared its models with flat timing
+on sign-off's extraction of each corner (maximum RC slow, minimum RC fast).
+The largest differences were +0.189 ns at ``tdi`` setup and +0.151 ns at
+``apb_psel`` setup at the slow corner, and 0.044 ns at ``line_ready`` at the
+fast corner. The outputs read 66 to 103 ps later in flat timing at the slow
+corner and 24 to 44 ps earlier at the fast one, which follows the models'
+source, the flow's single nominal extraction. The comparison of the scratch
+models on that same extraction follows.
+
+.. code-block:: text
+
+   arc_compare slow jtag_inputs    ports   2 setup model  48.855 flat  48.667 diff   0.189
+   arc_compare slow line_ready     ports   1 max model   3.977 flat   4.080 diff  -0.103
+   arc_compare slow largest difference 0.189 ns at tdi setup, derating none
+   arc_compare fast largest difference 0.044 ns at line_ready max, derating none Models written in scratch by the same commands, from the ECO's
 database and SPEF, were compared with flat timing on the flow's extraction
 by ``make arc_compare`` in mode ``func``. The differences (model less flat,
 ns) are listed below, first for models written with the driving cells of
