@@ -87,20 +87,22 @@ flat_timing:
 # transcripts of make signoff_all record none, so they must be newer than the
 # files they read. A set without MANIFEST.txt is not for hand-off.
 #
-# The top's views come from its supply tap ECO. The flow writes its Liberty
-# in one session per corner, since with several corners loaded the fast view
-# gets the slow corner's clock-to-output. Each library gets its corner's
-# name, as the partition's do. The sessions run in a variant of their own,
-# whose SDC is the ECO's without any driving cell, since write_timing_model
-# counts a clock port's driving cell into every arc and a data input's into
-# that input's setup and hold, which the chip's own driver then adds again.
+# The top's views come from its supply tap ECO. Its Liberty models are
+# written from sign-off's netlists and extraction of each corner, with the
+# partitions flat (scripts/timing_model.tcl), so that their arcs are those
+# of flat timing. A first session per corner takes the transition that the
+# SDC's driving cell gives each input, and the second writes the model with
+# those transitions and no driving cell, since write_timing_model counts a
+# driving cell's delay into every arc of its input, which the chip's own
+# driver then adds again. One session writes one corner, since with several
+# corners loaded the fast model would get the slow corner's delays.
 VIEWS_DIR      = build/views
 VIEWS_CORNERS  = fast typ slow
 VIEWS_CHECK    = python3 scripts/views_manifest.py --views $(VIEWS_DIR) --flat-sessions $(FLAT_SESSIONS)
-VIEWS_VARIANT  = taps_views
-VIEWS_RESULTS  = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/$(VIEWS_VARIANT)
-VIEWS_CLOCKS   = ^set_driving_cell .*\[get_ports \{(clk|pclk|tck)\}\]$$
-VIEWS_DRIVERS  = ^set_driving_cell 
+MODEL_DIR      = build/models
+MODEL_THREADS  = 4
+MODEL_SIGNOFF  = $(SIGNOFF_OUT)/hull_txbf_taps
+MODEL_SESSION  = sta -threads $(MODEL_THREADS) -no_init -no_splash -exit scripts/timing_model.tcl
 
 # The abstract's TopMetal2 obstruction keeps clear of each supply tap pin by
 # 4.5 um, inside the fill's 4.9 um, down to the VDD row's north edge, so that
@@ -130,21 +132,36 @@ views:
 	$(call abstract_from_final,views)
 	$(VIEWS_CHECK) --check
 
-	rm -rf $(VIEWS_RESULTS)
-	mkdir -p $(VIEWS_RESULTS)
-	for name in 6_final.odb 6_final.spef 6_final.def 6_final.v 6_final.gds; do \
-	  ln -s $(TAPS_RESULTS)/$$name $(VIEWS_RESULTS)/$$name || exit 1; \
-	done
-	grep -Ev '$(VIEWS_DRIVERS)' $(TAPS_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
-	test $$(grep -Ec '$(VIEWS_CLOCKS)' $(TAPS_RESULTS)/6_final.sdc) -eq 3 || \
-	  { echo "views: the SDC does not hold one driving cell on each of clk, pclk and tck"; exit 1; }
-	test $$(grep -c 'driving_cell' $(VIEWS_RESULTS)/6_final.sdc) -eq 0 || \
-	  { echo "views: a driving cell is left in the SDC of the timing models"; exit 1; }
+	rm -rf $(MODEL_DIR)
+	mkdir -p $(MODEL_DIR)
 	for corner in $(VIEWS_CORNERS); do \
-	  $(TOP) FLOW_VARIANT=$(VIEWS_VARIANT) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
-	  sed -i "s/^library (hull_txbf)/library (hull_txbf_$$corner)/" $(VIEWS_RESULTS)/hull_txbf_$$corner.lib; \
+	  case $$corner in \
+	    fast) extraction=fast_1p32V_m40C ;; \
+	    typ)  extraction=typ_1p20V_25C ;; \
+	    slow) extraction=slow_1p08V_125C ;; \
+	    *)    echo "models: no corner $$corner"; exit 1 ;; \
+	  esac; \
+	  for step in transitions model; do \
+	    log=$(MODEL_DIR)/$${corner}_$$step.log; \
+	    MODEL_CORNER=$$corner MODEL_STEP=$$step \
+	    MODEL_TRANSITIONS=$(MODEL_DIR)/hull_txbf_$${corner}_transitions.txt \
+	    MODEL_LIBERTY=$(MODEL_DIR)/hull_txbf_$$corner.lib \
+	    MODEL_TOP_NETLIST=$(MODEL_SIGNOFF)/layout/final.v \
+	    MODEL_PART_NETLIST=$(SIGNOFF_OUT)/txbf_part/layout/final.v \
+	    MODEL_TOP_SPEF=$(MODEL_SIGNOFF)/parasitics/$$extraction.spef \
+	    MODEL_PART_SPEF=$(SIGNOFF_OUT)/txbf_part/parasitics/$$extraction.spef \
+	      $(MODEL_SESSION) > $$log 2>&1; \
+	    grep -q "^timing_model: $$corner $$step written to " $$log || \
+	      { echo "models: the $$corner $$step session failed, see $$log"; tail -n 5 $$log; exit 1; }; \
+	  done; \
 	done
-	python3 scripts/abstract_pin_access.py $(VIEWS_RESULTS)/hull_txbf.lef TopMetal2 $(VIEWS_PIN_MARGIN) $(VIEWS_PIN_DEPTH)
+	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $(TAPS_RESULTS)/6_final.odb $(MODEL_DIR)/hull_txbf.lef | \
+	  openroad -no_init -no_splash -threads 1 > $(MODEL_DIR)/abstract.log 2>&1
+	test -s $(MODEL_DIR)/hull_txbf.lef || { cat $(MODEL_DIR)/abstract.log; exit 1; }
+	python3 scripts/abstract_pin_access.py $(MODEL_DIR)/hull_txbf.lef TopMetal2 $(VIEWS_PIN_MARGIN) $(VIEWS_PIN_DEPTH)
+	for corner in $(VIEWS_CORNERS); do \
+	  python3 scripts/liberty_supply_pins.py $(MODEL_DIR)/hull_txbf.lef $(MODEL_DIR)/hull_txbf_$$corner.lib || exit 1; \
+	done
 
 	mkdir -p $(VIEWS_DIR)/txbf_part $(VIEWS_DIR)/hull_txbf
 	$(call power_netlist,txbf_part,$(PART_ECO_RESULTS))

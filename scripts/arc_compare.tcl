@@ -30,9 +30,6 @@ proc require_file {path} {
 set corner      [setting ARC_CORNER]
 set model       [require_file [setting ARC_MODEL]]
 set reports     [setting ARC_REPORTS]
-set top_design  hull_txbf
-set part_design txbf_part
-set part_copies 4
 set mode        func
 set derate      [expr {[info exists ::env(ARC_DERATE)] && $::env(ARC_DERATE) ne "" ? $::env(ARC_DERATE) : "none"}]
 
@@ -41,6 +38,9 @@ if {$derate ni {none sdc}} {
 }
 
 file mkdir $reports
+
+source [file join [file dirname [info script]] flat_design.tcl]
+set top_design $flat_top_design
 
 # Port groups of the interface specification, each timed against its own
 # clock. line_ready shares the pulser budget but is a group of its own.
@@ -58,83 +58,18 @@ set groups {
 # ------------------------------------------------------------------------------
 # Port constraints from the flow and mode SDC
 # ------------------------------------------------------------------------------
-# Only the clocks, the data inputs' driving cell, the outputs' load and the
-# mode's case analysis are taken. Port delays, derating and clock latency
-# are left out, as write_timing_model leaves them out of the model. With
-# ARC_DERATE = sdc both views take the SDC's derating as well, as a chip
-# that times the model with the same variation would.
-set sdc_dir [file normalize [file join [file dirname [info script]] .. constraints $top_design]]
+# The clocks, the driving cells, the outputs' load and the mode's case
+# analysis, applied alike to the model's wrapper and to the flat netlist,
+# as a chip times the model. With ARC_DERATE = sdc both views take the
+# SDC's derating as well.
+flat_port_constraints $mode
 
-proc sdc_lines {path} {
-  set stream [open [require_file $path]]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  return $lines
-}
-
-set clocks   [dict create]
-set drivers  {}
-set loads    {}
-set derates  {}
-foreach line [sdc_lines $sdc_dir/flow.sdc] {
-  if {[regexp {^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+(\S+)\]\s*$} $line -> name period port]} {
-    dict set clocks $name [list $period $port]
-  } elseif {[regexp {^set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s+\[all_inputs\s+-no_clocks\]\s*$} $line -> cell pin]} {
-    lappend drivers [list $cell $pin]
-  } elseif {[regexp {^set_load\s+(\S+)\s+\[all_outputs\]\s*$} $line -> load]} {
-    lappend loads $load
-  } elseif {[regexp {^set_timing_derate\s+(-early|-late)\s+(\S+)\s+(-cell_delay|-net_delay)\s*$} $line -> side factor kind]} {
-    lappend derates [list $side $factor $kind]
-  }
-}
-if {$derate eq "sdc" && [llength $derates] != 4} {
-  fail "$sdc_dir/flow.sdc holds [llength $derates] derating lines, not 4"
-}
-if {[lsort [dict keys $clocks]] ne {clk pclk tck}} {
-  fail "$sdc_dir/flow.sdc defines the clocks '[dict keys $clocks]', not clk, pclk and tck"
-}
-if {[llength $drivers] != 1 || [llength $loads] != 1} {
-  fail "$sdc_dir/flow.sdc holds [llength $drivers] input driving cells and [llength $loads] output loads, not one of each"
-}
-lassign [lindex $drivers 0] driver_cell driver_pin
-set output_load [lindex $loads 0]
-dict for {name clock} $clocks {
-  if {![string is double -strict [lindex $clock 0]]} {
-    fail "clock $name has the period '[lindex $clock 0]'"
-  }
-}
-if {![string is double -strict $output_load]} {
-  fail "the output load '$output_load' is not a number"
-}
-
-set cases {}
-foreach line [sdc_lines $sdc_dir/$mode.sdc] {
-  if {[regexp {^set_case_analysis\s+([01])\s+\[get_ports\s+(\S+)\]\s*$} $line -> value port]} {
-    lappend cases $port $value
-  } elseif {[regexp {^\s*set_case_analysis} $line]} {
-    fail "$sdc_dir/$mode.sdc has a case analysis that is not understood: '$line'"
-  }
-}
-if {[llength $cases] == 0} {
-  fail "$sdc_dir/$mode.sdc sets no case analysis"
-}
-
-# Applied alike to the model's wrapper and to the flat netlist
 proc constrain_ports {} {
-  dict for {name clock} $::clocks {
-    lassign $clock period port
-    create_clock -name $name -period $period [get_ports $port]
-  }
-  set_propagated_clock [all_clocks]
-  set_clock_groups -asynchronous -group clk -group pclk -group tck
-
-  foreach {port value} $::cases {
-    set_case_analysis $value [get_ports $port]
-  }
-  set_driving_cell -lib_cell $::driver_cell -pin $::driver_pin [all_inputs -no_clocks]
-  set_load $::output_load [all_outputs]
+  flat_apply_clocks
+  flat_apply_drivers
+  set_load [dict get $::flat_ports load] [all_outputs]
   if {$::derate eq "sdc"} {
-    foreach line $::derates {
+    foreach line [dict get $::flat_ports derates] {
       lassign $line side factor kind
       set_timing_derate $side $factor $kind
     }
@@ -158,21 +93,10 @@ proc constrain_ports {} {
 # ------------------------------------------------------------------------------
 # Libraries of one corner
 # ------------------------------------------------------------------------------
-set cell_dir [setting FLOW_HOME]/platforms/ihp-sg13g2/lib
-set sram_dir [setting PDK_ROOT]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sram     RM_IHPSG13_1P_256x64_c2_bm_bist
-
-switch $corner {
-  slow {
-    set libraries [list $cell_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/${sram}_slow_1p08V_125C.lib]
-  }
-  fast {
-    set libraries [list $cell_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/${sram}_fast_1p32V_m55C.lib]
-  }
-  default {
-    fail "ARC_CORNER is '$corner', not slow or fast"
-  }
+if {$corner ni {slow fast}} {
+  fail "ARC_CORNER is '$corner', not slow or fast"
 }
+set libraries [flat_libraries $corner]
 
 proc read_library {path} {
   if {[catch {read_liberty [require_file $path]} message]} {
@@ -339,26 +263,7 @@ set model_figures [measure model]
 # ------------------------------------------------------------------------------
 # Flat netlist
 # ------------------------------------------------------------------------------
-# No Liberty of the partition is read, so that each copy links to its netlist
-foreach netlist [list [setting ARC_TOP_NETLIST] [setting ARC_PART_NETLIST]] {
-  if {[catch {read_verilog [require_file $netlist]} message]} {
-    fail "the netlist $netlist was not read: $message"
-  }
-}
-if {![link_design -no_black_boxes $top_design]} {
-  fail "$top_design does not link with the netlists and libraries given"
-}
-
-# Partition copies
-set partitions [get_cells -quiet -filter "ref_name == $part_design" *]
-if {[llength $partitions] != $part_copies} {
-  fail "$top_design holds [llength $partitions] copies of $part_design, not $part_copies"
-}
-foreach partition $partitions {
-  if {[$partition is_leaf]} {
-    fail "[get_full_name $partition] is a leaf cell, not the $part_design netlist"
-  }
-}
+set partitions [flat_link [setting ARC_TOP_NETLIST] [setting ARC_PART_NETLIST]]
 
 # Every leaf cell mapped, none to the model
 foreach instance [sta::network_leaf_instances] {
@@ -371,108 +276,14 @@ foreach instance [sta::network_leaf_instances] {
   }
 }
 
-# Parasitics, with the design name of each SPEF header checked
-proc spef_design {path} {
-  set stream [open $path]
-  set design ""
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> design]} {
-      break
-    }
-  }
-  close $stream
-  return $design
-}
-
+# Parasitics, read once the ports are constrained
 set top_spef  [require_file [setting ARC_TOP_SPEF]]
 set part_spef [require_file [setting ARC_PART_SPEF]]
-foreach {path design} [list $top_spef $top_design $part_spef $part_design] {
-  set found [spef_design $path]
-  if {$found ne $design} {
-    fail "$path holds the parasitics of '$found', not of $design"
-  }
-}
+flat_check_spef $top_spef $part_spef
 
 constrain_ports
-
-if {[catch {read_spef $top_spef} message]} {
-  fail "$top_spef was not read: $message"
-}
-foreach partition $partitions {
-  if {[catch {read_spef -path [get_full_name $partition] $part_spef} message]} {
-    fail "$part_spef was not read into [get_full_name $partition]: $message"
-  }
-}
-
-# Every driver with a load must be annotated. A net that crosses a
-# partition edge is annotated in two pieces, one from each level's
-# extraction, so a partial driver passes when each load that it misses lies
-# on the other side of that edge.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-set section ""
-set drivers {}
-set missed  [dict create]
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
-    set section [expr {$partial eq "" ? "missing" : "partial"}]
-  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
-    lappend drivers $section $name
-  } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
-    dict lappend missed $name $load
-  } elseif {[string trim $line] ne ""} {
-    fail "the parasitic annotation report has an unknown line '$line'"
-  }
-}
-if {$section ne "partial"} {
-  fail "the parasitic annotation report was not understood"
-}
-
-proc copy_of {name} {
-  return [expr {[regexp {^(u_part[0-3])/} $name -> copy] ? $copy : "top"}]
-}
-
-set boundary 0
-set missing  0
-foreach {section name} $drivers {
-  if {$section eq "partial" && [dict exists $missed $name]} {
-    set crossing 1
-    foreach load [dict get $missed $name] {
-      if {[copy_of $load] eq [copy_of $name]} {
-        set crossing 0
-      }
-    }
-    if {$crossing} {
-      incr boundary
-      continue
-    }
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    fail "unannotated driver $name is not in the netlist"
-  }
-  set loads 0
-  set connected [$pin connected_pin_iterator]
-  while {[$connected has_next]} {
-    set other [$connected next]
-    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-      incr loads
-    }
-  }
-  $connected finish
-  if {$section eq "partial" || $loads > 0} {
-    if {$missing < 20} {
-      puts "arc_compare: driver $name with $loads loads, annotation $section"
-    }
-    incr missing
-  }
-}
-if {$missing > 0} {
-  fail "$missing drivers with loads lack parasitics"
-}
-puts "arc_compare: every driver with a load is annotated, $boundary across a partition edge in two pieces"
+flat_read_parasitics $top_spef $part_spef $partitions
+flat_check_annotation arc_compare
 
 set flat_figures [measure flat]
 

@@ -35,10 +35,10 @@ set corner      [setting FLAT_CORNER]
 set parasitics  [setting FLAT_PARASITICS spef]
 set clocks      [setting FLAT_CLOCKS propagated]
 set reports     [setting FLAT_REPORTS]
-set top_design  hull_txbf
-set part_design txbf_part
-set part_copies 4
 
+if {$corner ni {slow fast}} {
+  fail "FLAT_CORNER is '$corner', not slow or fast"
+}
 if {$mode ni {func shift capture}} {
   fail "FLAT_MODE is '$mode', not func, shift or capture"
 }
@@ -60,50 +60,16 @@ if {$clocks eq "ideal"} {
 
 file mkdir $reports
 
-# ------------------------------------------------------------------------------
-# Libraries of one corner
-# ------------------------------------------------------------------------------
-set cell_dir [setting FLOW_HOME]/platforms/ihp-sg13g2/lib
-set sram_dir [setting PDK_ROOT]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sram     RM_IHPSG13_1P_256x64_c2_bm_bist
+source [file join [file dirname [info script]] flat_design.tcl]
 
-switch $corner {
-  slow {
-    set libraries [list $cell_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/${sram}_slow_1p08V_125C.lib]
-  }
-  fast {
-    set libraries [list $cell_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/${sram}_fast_1p32V_m55C.lib]
-  }
-  default {
-    fail "FLAT_CORNER is '$corner', not slow or fast"
-  }
-}
-
-foreach library $libraries {
+# ------------------------------------------------------------------------------
+# Libraries and netlists
+# ------------------------------------------------------------------------------
+foreach library [flat_libraries $corner] {
   read_liberty [require_file $library]
 }
 
-# ------------------------------------------------------------------------------
-# Netlists
-# ------------------------------------------------------------------------------
-# No Liberty of the partition is read, so that each copy links to its netlist
-read_verilog [require_file [setting FLAT_TOP_NETLIST]]
-read_verilog [require_file [setting FLAT_PART_NETLIST]]
-
-if {![link_design -no_black_boxes $top_design]} {
-  fail "$top_design does not link with the netlists and libraries given"
-}
-
-# Partition copies
-set partitions [get_cells -quiet -filter "ref_name == $part_design" *]
-if {[llength $partitions] != $part_copies} {
-  fail "$top_design holds [llength $partitions] copies of $part_design, not $part_copies"
-}
-foreach partition $partitions {
-  if {[$partition is_leaf]} {
-    fail "[get_full_name $partition] is a leaf cell, not the $part_design netlist"
-  }
-}
+set partitions [flat_link [setting FLAT_TOP_NETLIST] [setting FLAT_PART_NETLIST]]
 
 # Every leaf cell mapped
 set unmapped 0
@@ -119,37 +85,15 @@ if {$unmapped > 0} {
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-proc spef_design {path} {
-  set stream [open $path]
-  set design ""
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> design]} {
-      break
-    }
-  }
-  close $stream
-  return $design
-}
-
-# Design names in the SPEF headers
 if {$parasitics eq "spef"} {
   set top_spef  [require_file [setting FLAT_TOP_SPEF]]
   set part_spef [require_file [setting FLAT_PART_SPEF]]
-  foreach {path design} [list $top_spef $top_design $part_spef $part_design] {
-    set found [spef_design $path]
-    if {$found ne $design} {
-      fail "$path holds the parasitics of '$found', not of $design"
-    }
-  }
+  flat_check_spef $top_spef $part_spef
 }
 
 proc read_parasitics {} {
-  if {$::parasitics ne "spef"} {
-    return
-  }
-  read_spef $::top_spef
-  foreach partition $::partitions {
-    read_spef -path [get_full_name $partition] $::part_spef
+  if {$::parasitics eq "spef"} {
+    flat_read_parasitics $::top_spef $::part_spef $::partitions
   }
 }
 
@@ -169,7 +113,7 @@ if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
 
-set sdc [file normalize [file join [file dirname [info script]] .. constraints $top_design $mode.sdc]]
+set sdc [file normalize [file join [file dirname [info script]] .. constraints $flat_top_design $mode.sdc]]
 read_sdc [require_file $sdc]
 
 # Core clock
@@ -181,78 +125,8 @@ if {[llength [get_clocks -quiet clk]] == 0} {
 # reduced wire models of that moment, which a later set_load does not reach.
 read_parasitics
 
-# Every driver with a load must be annotated, across the partition boundary
-# too. The report lists each driver with one space ahead of its name, and
-# under a partially annotated one the loads that its parasitics miss.
 if {$parasitics eq "spef"} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-
-  set section ""
-  set drivers {}
-  set missed  [dict create]
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
-      set section [expr {$partial eq "" ? "missing" : "partial"}]
-    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
-      lappend drivers $section $name
-    } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
-      dict lappend missed $name $load
-    } elseif {[string trim $line] ne ""} {
-      fail "the parasitic annotation report has an unknown line '$line'"
-    }
-  }
-  if {$section ne "partial"} {
-    fail "the parasitic annotation report was not understood"
-  }
-
-  # A net that crosses a partition's edge is annotated in two pieces, one
-  # from each level's extraction, and the timer reports the driver's side
-  # as partial. Such a driver counts as annotated when every load that it
-  # reports missing lies on the other side of that edge.
-  proc txbf_copy_of {name} {
-    return [expr {[regexp {^(u_part[0-3])/} $name -> copy] ? $copy : "top"}]
-  }
-  set boundary 0
-  set missing  0
-  foreach {section name} $drivers {
-    if {$section eq "partial" && [dict exists $missed $name]} {
-      set crossing 1
-      foreach load [dict get $missed $name] {
-        if {[txbf_copy_of $load] eq [txbf_copy_of $name]} {
-          set crossing 0
-        }
-      }
-      if {$crossing} {
-        incr boundary
-        continue
-      }
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      fail "unannotated driver $name is not in the netlist"
-    }
-    set loads 0
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-      set other [$connected next]
-      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-        incr loads
-      }
-    }
-    $connected finish
-    if {$section eq "partial" || $loads > 0} {
-      if {$missing < 20} {
-        puts "flat_timing: driver $name with $loads loads, annotation $section"
-      }
-      incr missing
-    }
-  }
-  if {$missing > 0} {
-    fail "$missing drivers with loads lack parasitics"
-  }
-  puts "flat_timing: every driver with a load is annotated, $boundary across a partition edge in two pieces"
+  flat_check_annotation flat_timing
 }
 
 # ------------------------------------------------------------------------------

@@ -42,11 +42,12 @@ TIMING_FILES = ["setup.rpt", "hold.rpt", "effective.sdc"]
 FLOW_NETLIST_LEAVES_OUT = {"CORE_SPACER", "CORE_ANTENNACELL"}
 
 # The top's hand-off database is its supply tap ECO, with its own sign-off
-# configuration. The top's timing views are written in a variant of their
-# own, from an SDC without the clock ports' driving cell.
+# configuration. The top's models are written from sign-off's netlists and
+# extraction of each corner (scripts/timing_model.tcl), its abstract from
+# the final database.
 VARIANTS       = {PARTITION: "eco", TOP: "taps"}
 SIGNOFF_NAMES  = {PARTITION: PARTITION, TOP: "hull_txbf_taps"}
-VIEWS_VARIANT  = "taps_views"
+MODELS         = "build/models"
 FINAL_NETLISTS = [f"{RESULTS}/{TOP}/taps/6_final.v", f"{RESULTS}/{PARTITION}/eco/6_final.v"]
 ECO_TARGETS    = {PARTITION: "make part_eco", TOP: "make top_taps"}
 
@@ -175,17 +176,7 @@ class Views:
                     self.judged(reports[TOP], level, final(level, name), TOP)
                 self.add(f"{level}/{name}", final(level, name), f"make part_abstract, judged by {self.runs.get(TOP)}")
         elif not self.check_only:
-            log = f"{LOGS}/{level}/{VIEWS_VARIANT}/generate_abstract.log"
-            if self.need(log, "abstract log of the top"):
-                with open(log) as stream:
-                    if not re.search(r"^load_design 6_final\.odb", stream.read(), re.M):
-                        self.fail(f"{level}: {log} does not load 6_final.odb")
-            for name in abstracts:
-                path = f"{RESULTS}/{level}/{VIEWS_VARIANT}/{name}"
-                if self.need(path, f"abstract view of {level}") and \
-                   os.path.isfile(final(level, "6_final.odb")) and mtime(path) < mtime(final(level, "6_final.odb")):
-                    self.fail(f"{level}: {path} is older than 6_final.odb")
-                self.add(f"{level}/{name}", path, "make views, do-generate_abstract of 6_final.odb")
+            self.top_models(level, run)
 
         # Netlists, held to the instances that sign-off's session counted in
         # the judged database
@@ -251,6 +242,32 @@ class Views:
                  copied=False)
 
         self.add(f"{level}/reports/signoff_report.json", f"{folder}/report.json", run)
+
+    # The top's models, each from its sessions' logs and newer than the
+    # netlists and extraction that they read
+    def top_models(self, level, run):
+        folder = signoff_folder(level)
+        lef = f"{MODELS}/{level}.lef"
+        if self.need(lef, f"abstract view of {level}") and \
+           os.path.isfile(final(level, "6_final.odb")) and mtime(lef) < mtime(final(level, "6_final.odb")):
+            self.fail(f"{level}: {lef} is older than 6_final.odb")
+        self.add(f"{level}/{level}.lef", lef, "make views, write_abstract_lef of 6_final.odb")
+        for corner, extraction in CORNERS.items():
+            sources = [f"{folder}/layout/final.v", f"{folder}/parasitics/{extraction}.spef",
+                       f"{SIGNOFF}/{PARTITION}/layout/final.v", f"{SIGNOFF}/{PARTITION}/parasitics/{extraction}.spef"]
+            for step, name in [("transitions", f"{level}_{corner}_transitions.txt"), ("model", f"{level}_{corner}.lib")]:
+                log  = f"{MODELS}/{corner}_{step}.log"
+                path = f"{MODELS}/{name}"
+                if self.need(log, f"{corner} {step} log of {level}"):
+                    with open(log) as stream:
+                        if not re.search(rf"^timing_model: {corner} {step} written to ", stream.read(), re.M):
+                            self.fail(f"{level}: {log} does not end its {step} step")
+                if self.need(path, f"{corner} {step} of {level}"):
+                    for source in sources:
+                        if self.need(source, f"input of the {corner} model of {level}") and mtime(path) < mtime(source):
+                            self.fail(f"{level}: {path} is older than {source}")
+                self.add(f"{level}/{name}", path,
+                         f"make views, scripts/timing_model.tcl on the netlists and {extraction} extraction of {run}")
 
     def masters(self, level):
         """Instances of each master in the database that sign-off exported."""
