@@ -26,8 +26,15 @@ ARC_PART_SPEF_fast ?= $(FLAT_PART_SPEF_fast)
 # SDC's 5% derating
 ARC_DERATE         ?= none
 
+# Largest difference of any port, ns. The chip's driver into the model's
+# lumped pin load reads later than into the extracted wire that flat timing
+# sees, by up to 26 ps on tck at the slow corner. The limit leaves room for
+# that and not for a model from another extraction, which differed by up
+# to 189 ps.
+ARC_LIMIT          ?= 0.040
+
 # Environment of a session: corner, model, folder, top and partition SPEF
-arc_session = ARC_CORNER=$(1) ARC_MODEL=$(2) ARC_REPORTS=$(3) ARC_DERATE=$(ARC_DERATE) \
+arc_session = ARC_CORNER=$(1) ARC_MODEL=$(2) ARC_REPORTS=$(3) ARC_DERATE=$(ARC_DERATE) ARC_LIMIT=$(ARC_LIMIT) \
               ARC_TOP_NETLIST=$(ARC_TOP_NETLIST) ARC_PART_NETLIST=$(ARC_PART_NETLIST) \
               ARC_TOP_SPEF=$(4) ARC_PART_SPEF=$(5) \
               sta -threads $(ARC_THREADS) -no_init -no_splash -exit scripts/arc_compare.tcl

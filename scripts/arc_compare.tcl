@@ -33,8 +33,13 @@ set reports     [setting ARC_REPORTS]
 set mode        func
 set derate      [expr {[info exists ::env(ARC_DERATE)] && $::env(ARC_DERATE) ne "" ? $::env(ARC_DERATE) : "none"}]
 
+set limit       [setting ARC_LIMIT]
+
 if {$derate ni {none sdc}} {
   fail "ARC_DERATE is '$derate', not none or sdc"
+}
+if {![string is double -strict $limit] || $limit <= 0} {
+  fail "ARC_LIMIT is '$limit', not a positive time in ns"
 }
 
 file mkdir $reports
@@ -387,3 +392,7 @@ set stream [open $reports/summary.txt w]
 puts $stream [join [concat $lines [list $final]] "\n"]
 close $stream
 puts $final
+
+if {abs($difference) > $limit} {
+  fail [format "%s %s differs by %.3f ns, more than the limit of %.3f ns" $name $check $difference $limit]
+}
