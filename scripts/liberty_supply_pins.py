@@ -43,10 +43,10 @@ def main():
     if "pg_pin" in text or "voltage_map" in text:
         fail(f"{args.liberty} already has supply pins")
 
-    voltage = re.search(r"^\s*nom_voltage\s*:\s*([0-9.]+)\s*;", text, re.M)
+    voltage = re.search(r"^[ \t]*nom_voltage[ \t]*:[ \t]*([0-9.]+)[ \t]*;", text, re.M)
     if not voltage:
         fail(f"{args.liberty} has no nom_voltage")
-    cells = list(re.finditer(r"^(\s*)cell\s*\(\s*\"?[^\s\")]+\"?\s*\)\s*\{\s*$", text, re.M))
+    cells = list(re.finditer(r"^([ \t]*)cell[ \t]*\([ \t]*\"?[^\s\")]+\"?[ \t]*\)[ \t]*\{[ \t]*$", text, re.M))
     if len(cells) != 1:
         fail(f"{args.liberty} holds {len(cells)} cells, not one")
 
