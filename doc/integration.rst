@@ -185,6 +185,10 @@ below for ``hull_txbf``.
    * - ``hull_txbf_fast.lib``
      - timing model, library ``hull_txbf_fast``
      - fast, 1.32 V, -40 C
+   * - ``hull_txbf_CORNER_transitions.txt``
+     - input transition of each input port for which its model's
+       constraints hold
+     - each corner
    * - ``hull_txbf.v``
      - final netlist, partitions as instances of ``txbf_part``
      - all
@@ -220,17 +224,52 @@ below for ``hull_txbf``.
      - all
 
 The set also holds the flat timing summary and the logs of the scan, BIST and
-TAP runs on the final netlists, in ``build/views/reports``. Each timing model
-is written from the routed database with propagated clocks, in a session of
-its own corner, from the mode's constraints without any driving cell, so
-that the chip's own drivers and clock slews apply at the pins. The SRAM inside is timed at the fast corner by the kit's model
-at -55 C.
+TAP runs on the final netlists, in ``build/views/reports``. The SRAM inside is
+timed at the fast corner by the kit's model at -55 C.
 
 The mode constraints read ``/opt/signoff/sdc.tcl`` from the sign-off
 installation, which places every port budget on a register clock pin
 (section 5.1). A tool without that file can read the effective constraints of
 each mode and corner under ``reports/timing``, in which every reference is
 written out.
+
+2.1 Timing Models
+-----------------
+
+Each timing model of the top is written by ``scripts/timing_model.tcl`` from
+sign-off's netlists and extraction of its corner, with the four partitions
+flat and the clocks propagated, in a session of its own. Its arcs are
+therefore those of flat timing. The model holds no driving cell, so the
+chip's own driver adds its delay at each pin. Each input is written at the
+transition that the SDC's driving cell gives it, ``sg13g2_buf_8`` on
+``clk``, ``pclk`` and ``tck`` and ``sg13g2_buf_2`` on the data inputs, and
+these transitions are listed in ``hull_txbf_CORNER_transitions.txt``. A
+driver with a slower transition moves the setup and hold of that input. No
+case analysis is set, so the test inputs keep their arcs. The supply tap
+pins are ``pg_pin`` groups on the rails ``VDD`` and ``VSS``.
+
+``make arc_compare`` times each model in a one-instance wrapper and the flat
+netlist under the same port constraints, in mode ``func``, and fails on a
+port that differs by more than 0.040 ns. The largest differences of run
+top-20t, model less flat, are listed below.
+
+=======  ==========================  ==========
+Corner   Port and check              Difference
+=======  ==========================  ==========
+slow     ``pulse_code[75]`` min      +0.028 ns
+slow     ``tdo`` max and min         +0.026 ns
+slow     ``tms`` setup               +0.023 ns
+fast     ``pulse_code[77]`` min      +0.008 ns
+=======  ==========================  ==========
+
+The remaining difference sits at the clock ports. The chip's driver sees the
+model's clock pin as one lumped load, while flat timing sees the extracted
+wire behind it, so the driver reads slower into the model by about 25 ps at
+the slow corner. The model's outputs are then that much later, and its
+input setup slack that much larger, than in flat timing. This is optimistic
+for setup at the inputs and for hold at the chip's receivers, and a chip
+team that needs the exact figure reads flat timing with the partitions'
+netlists and extraction of the hand-off set.
 
 
 3 Supply
@@ -922,12 +961,9 @@ The following was not checked, or rests on an estimate.
   static drop.
 * Peak power rests on a workload run without cell delays, so glitch power is
   left out.
-* The top's timing models are written from the flow's constraints without
-  any driving cell. Scratch models written the same way differ from flat
-  timing by up to 82 ps for setup (optimistic) and 77 ps for hold
-  (pessimistic) at the inputs, and by 33 ps on ``pulse_code``, at the slow
-  corner (``runs/top_taps.rst``, section 5). The hand-off models of top-20t
-  were not compared.
+* The top's timing models were compared with flat timing in mode ``func`` at
+  the slow and fast corners only (section 2.1). The typical model and the
+  test modes were not compared.
 * No skew between the ``clk`` and ``pclk`` ports is budgeted for the ``shift``
   mode. Sign-off drove both from ideal sources of the same edge.
 * Sign-off holds ``scan_en`` constant in each mode, so its change between

@@ -12,14 +12,17 @@
 # reads sign-off's netlists and per-corner extraction.
 ARC_DIR            ?= build/arcs
 ARC_THREADS         = 2
-ARC_CORNERS         = slow fast
+ARC_CORNERS         = slow typ fast
 ARC_MODEL_slow     ?= $(VIEWS_DIR)/hull_txbf/hull_txbf_slow.lib
+ARC_MODEL_typ      ?= $(VIEWS_DIR)/hull_txbf/hull_txbf_typ.lib
 ARC_MODEL_fast     ?= $(VIEWS_DIR)/hull_txbf/hull_txbf_fast.lib
 ARC_TOP_NETLIST    ?= $(FLAT_TOP_NETLIST)
 ARC_PART_NETLIST   ?= $(FLAT_PART_NETLIST)
 ARC_TOP_SPEF_slow  ?= $(FLAT_TOP_SPEF_slow)
+ARC_TOP_SPEF_typ   ?= $(FLAT_TOP_SPEF_typ)
 ARC_TOP_SPEF_fast  ?= $(FLAT_TOP_SPEF_fast)
 ARC_PART_SPEF_slow ?= $(FLAT_PART_SPEF_slow)
+ARC_PART_SPEF_typ  ?= $(FLAT_PART_SPEF_typ)
 ARC_PART_SPEF_fast ?= $(FLAT_PART_SPEF_fast)
 
 # none compares the arcs as written, sdc times both views with the flow
@@ -49,6 +52,7 @@ arc_compare:
 	for corner in $(ARC_CORNERS); do \
 	  case $$corner in \
 	    slow) model=$(ARC_MODEL_slow); top_spef=$(ARC_TOP_SPEF_slow); part_spef=$(ARC_PART_SPEF_slow) ;; \
+	    typ)  model=$(ARC_MODEL_typ);  top_spef=$(ARC_TOP_SPEF_typ);  part_spef=$(ARC_PART_SPEF_typ) ;; \
 	    fast) model=$(ARC_MODEL_fast); top_spef=$(ARC_TOP_SPEF_fast); part_spef=$(ARC_PART_SPEF_fast) ;; \
 	    *)    echo "arc_compare: ERROR: no corner $$corner"; exit 1 ;; \
 	  esac; \

@@ -27,15 +27,19 @@ ifeq ($(FLAT_FROM),flow)
 FLAT_TOP_NETLIST    ?= $(TAPS_RESULTS)/6_final.v
 FLAT_PART_NETLIST   ?= $(PART_ECO_RESULTS)/6_final.v
 FLAT_TOP_SPEF_slow  ?= $(TAPS_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_typ   ?= $(TAPS_RESULTS)/6_final.spef
 FLAT_TOP_SPEF_fast  ?= $(TAPS_RESULTS)/6_final.spef
 FLAT_PART_SPEF_slow ?= $(PART_ECO_RESULTS)/6_final.spef
+FLAT_PART_SPEF_typ  ?= $(PART_ECO_RESULTS)/6_final.spef
 FLAT_PART_SPEF_fast ?= $(PART_ECO_RESULTS)/6_final.spef
 else
 FLAT_TOP_NETLIST    ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_PART_NETLIST   ?= $(SIGNOFF_OUT)/txbf_part/layout/final.v
 FLAT_TOP_SPEF_slow  ?= $(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_typ   ?= $(FLAT_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 FLAT_TOP_SPEF_fast  ?= $(FLAT_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 FLAT_PART_SPEF_slow ?= $(SIGNOFF_OUT)/txbf_part/parasitics/slow_1p08V_125C.spef
+FLAT_PART_SPEF_typ  ?= $(SIGNOFF_OUT)/txbf_part/parasitics/typ_1p20V_25C.spef
 FLAT_PART_SPEF_fast ?= $(SIGNOFF_OUT)/txbf_part/parasitics/fast_1p32V_m40C.spef
 endif
 

@@ -193,43 +193,91 @@ The own checks of the release run on top-20t are listed below.
 
 ``make views`` on top-20t after the release run wrote 315 parts with their
 manifest, and put 10 notches of 18 um into the abstract's TopMetal2
-obstruction. ``make arc_compare`` then compared its models with flat timing
-on sign-off's extraction of each corner (maximum RC slow, minimum RC fast).
-The largest differences were +0.189 ns at ``tdi`` setup and +0.151 ns at
-``apb_psel`` setup at the slow corner, and 0.044 ns at ``line_ready`` at the
-fast corner. The outputs read 66 to 103 ps later in flat timing at the slow
-corner and 24 to 44 ps earlier at the fast one, which follows the models'
-source, the flow's single nominal extraction. The comparison of the scratch
-models on that same extraction follows.
+obstruction. Its Liberty models came from the flow's generate_abstract
+step, which reads the flow's single nominal extraction, the partitions'
+Liberty views and an SDC without any driving cell. ``make arc_compare``
+compared them with flat timing on sign-off's extraction of each corner
+(maximum RC slow, minimum RC fast) and found differences of up to 189 ps.
 
 .. code-block:: text
 
    arc_compare slow jtag_inputs    ports   2 setup model  48.855 flat  48.667 diff   0.189
    arc_compare slow line_ready     ports   1 max model   3.977 flat   4.080 diff  -0.103
    arc_compare slow largest difference 0.189 ns at tdi setup, derating none
-   arc_compare fast largest difference 0.044 ns at line_ready max, derating none Models written in scratch by the same commands, from the ECO's
-database and SPEF, were compared with flat timing on the flow's extraction
-by ``make arc_compare`` in mode ``func``. The differences (model less flat,
-ns) are listed below, first for models written with the driving cells of
-the flow's SDC on the data inputs, then without any driving cell, as
-``make views`` now writes them.
+   arc_compare fast largest difference 0.044 ns at line_ready max, derating none
+
+Three causes add up to it. Sign-off extracts once and scales capacitance
+by 1.12 at the slow corner and 0.88 at the fast one, which the flow's
+extraction leaves out. It moved the outputs by 66 to 103 ps at the slow
+corner, and ``tdi`` most, where a ``sg13g2_buf_1`` drives 67 fF of wire.
+Without a driving cell each input of the model was written at an ideal
+transition, so its setup and hold leave out the slew that a real driver
+gives. That made up to 82 ps of the input figures in scratch models on the
+flow's extraction. The partitions' views were written with an ideal clock
+transition at their ``clk`` pin, which put ``pulse_code`` up to 33 ps early.
+
+Commit d2ffb47 writes the models from sign-off's netlists and extraction of
+each corner with the four partitions flat (``scripts/timing_model.tcl``),
+as flat timing reads them. A first session of each corner times every
+input behind the SDC's driving cell (``sg13g2_buf_8`` on the clocks,
+``sg13g2_buf_2`` on the data inputs) and writes the transition that each
+input gets. The second session sets those transitions without the cells and
+writes the model, with no case analysis, so that test inputs keep their
+arcs. The abstract LEF is written from the final database by
+``write_abstract_lef`` and equals the earlier one byte for byte. The supply
+tap pins, which the flow's model listed as signal inputs, are ``pg_pin``
+groups now (``scripts/liberty_supply_pins.py``). ``arc_compare`` now applies
+the SDC's driving cells to the clock ports as well, alike on both sides, as
+a chip times the model, and fails on a port that differs by more than
+``ARC_LIMIT`` (0.040 ns).
+
+``make views`` at commit 6cea03a on the release build (clone of section 1)
+wrote 318 parts with their manifest, and ``make arc_compare`` passed. Its
+lines follow.
+
+.. code-block:: text
+
+   arc_compare slow pulser_outputs ports  97 max model   4.698 flat   4.697 diff   0.000 min model   3.495 flat   3.481 diff   0.014 port_diff   0.028 pulse_code[75] min
+   arc_compare slow jtag_inputs    ports   2 setup model  48.780 flat  48.762 diff   0.018 hold model   0.242 flat   0.265 diff  -0.023 port_diff   0.023 tms setup
+   arc_compare slow jtag_output    ports   1 max model   1.572 flat   1.546 diff   0.026 min model   1.487 flat   1.461 diff   0.026 port_diff   0.026 tdo min
+   arc_compare slow largest difference 0.028 ns at pulse_code[75] min, derating none
+   arc_compare fast largest difference 0.008 ns at pulse_code[77] min, derating none
+
+The largest difference of any port in each group before and after, model
+less flat in ns, is listed below. The earlier figures were compared without
+a driving cell on the clock ports.
 
 =================  ===========  ===========  ===========  ===========
-Group, slow        Setup, with  Hold, with   Setup, none  Hold, none
+Group              Slow before  Slow after   Fast before  Fast after
 =================  ===========  ===========  ===========  ===========
-line inputs        -0.035       +0.031       +0.030       -0.029
-trig               -0.064       +0.064       +0.056       -0.056
-APB inputs         -0.059       +0.023       +0.048       -0.023
-tdi, tms           -0.148       +0.100       +0.082       -0.077
+line inputs        see text     -0.001       see text     -0.000
+trig               see text     +0.000       see text     +0.000
+line_ready         -0.103       -0.000       +0.044       -0.000
+pulser outputs     see text     +0.028       see text     +0.008
+APB inputs         +0.151       -0.003       see text     -0.002
+APB outputs        see text     +0.003       see text     +0.001
+tdi, tms           +0.189       +0.023       see text     -0.007
+tdo                see text     +0.026       see text     +0.007
 =================  ===========  ===========  ===========  ===========
 
-With the driving cell the models count the chip's driver twice and are
-optimistic for hold by up to 100 ps. Without it they are optimistic for
-setup by up to 82 ps and pessimistic for hold. The cause of the remaining
-difference was not traced. The outputs agree within 2 ps, except
-``pulse_code``, which the models give up to 33 ps early at the slow corner,
-since the partition's view was written with an ideal clock transition at
-its ``clk`` pin. At the fast corner every difference is 22 ps or less.
+The earlier run's per-group lines were not kept, so only the figures quoted
+above stand in the table. What remains comes from the clock ports. The
+chip's driver sees the model's clock pin as one lumped load (115 fF on
+``tck``), while flat timing sees the extracted wire behind it, whose
+resistance hides part of that load. The driver's delay then reads 20 to
+26 ps longer on ``tck`` and ``clk`` at the slow corner, which makes the
+model's outputs later and its input setup slack larger by that much.
+
+The checks were seen to fail. ``make arc_compare ARC_CORNERS=slow
+ARC_LIMIT=0.010`` stopped with ``arc_compare: ERROR: pulse_code[75] min
+differs by 0.028 ns, more than the limit of 0.010 ns``.
+``make arc_compare_self_test`` passed, as the slow model without the arcs of
+``pulse_code[40]`` failed. The model step with a transitions file that lacks
+one input stopped with ``timing_model: ERROR: ... holds 106 inputs, the design
+107``, and ``liberty_supply_pins.py`` refused a model that already had its
+supply pins. ``make flat_timing`` on the same build after the loading code
+moved to ``scripts/flat_design.tcl`` gave the six summary lines of section 4
+character for character.
 
 
 6 Not Checked
@@ -239,6 +287,14 @@ its ``clk`` pin. At the fast corner every difference is 22 ps or less.
   inside the block only.
 * The frozen check excepts VSS on every held layer. ``make supply-tm1``
   compares the supply shapes on Metal1 to TopMetal1, which covers VSS on
-  those layers, and the frozen check still covers every other net.
+  those layers, and the frozen check still covers every other net. The
+  frozen check without the exception was run again with signoff 1.6d on
+  2026-12-23 and failed as before, on one TopVia2 array of VSS counted as a
+  TopMetal1 change (``layer/TopMetal1: 1 changes``, 19 of 20 items).
 * The cause of the drop analysis's 3.1% with the kept arrays was not traced.
 * The drop is static. The shares of the taps hold for taps at one voltage.
+* The models were compared with flat timing in mode ``func`` at the slow and
+  fast corners. The typical model, the ``shift`` and ``capture`` modes and
+  the test inputs' arcs were not compared. Each constraint of a model holds
+  for the transition listed for its input, and a chip whose driver gives a
+  slower one was not timed here.

@@ -98,8 +98,8 @@ proc constrain_ports {} {
 # ------------------------------------------------------------------------------
 # Libraries of one corner
 # ------------------------------------------------------------------------------
-if {$corner ni {slow fast}} {
-  fail "ARC_CORNER is '$corner', not slow or fast"
+if {$corner ni {slow typ fast}} {
+  fail "ARC_CORNER is '$corner', not slow, typ or fast"
 }
 set libraries [flat_libraries $corner]
 
