@@ -196,13 +196,13 @@ below for ``hull_txbf``.
      - final netlist with supply connections and every physical cell
      - all
    * - ``spef/hull_txbf_slow_1p08V_125C.spef``
-     - sign-off extraction, maximum RC
+     - sign-off extraction, capacitance times 1.12
      - slow
    * - ``spef/hull_txbf_typ_1p20V_25C.spef``
-     - sign-off extraction, nominal RC
+     - sign-off extraction, nominal
      - typical
    * - ``spef/hull_txbf_fast_1p32V_m40C.spef``
-     - sign-off extraction, minimum RC
+     - sign-off extraction, capacitance times 0.88
      - fast
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``
      - constraints of each mode, with ``flow.sdc`` and ``test.sdc`` that they
@@ -259,6 +259,7 @@ Corner   Port and check              Difference
 slow     ``pulse_code[75]`` min      +0.028 ns
 slow     ``tdo`` max and min         +0.026 ns
 slow     ``tms`` setup               +0.023 ns
+typ      ``pulse_code[93]`` min      +0.016 ns
 fast     ``pulse_code[77]`` min      +0.008 ns
 =======  ==========================  ==========
 
@@ -961,9 +962,8 @@ The following was not checked, or rests on an estimate.
   static drop.
 * Peak power rests on a workload run without cell delays, so glitch power is
   left out.
-* The top's timing models were compared with flat timing in mode ``func`` at
-  the slow and fast corners only (section 2.1). The typical model and the
-  test modes were not compared.
+* The top's timing models were compared with flat timing in mode ``func``
+  only (section 2.1). The test modes were not compared.
 * No skew between the ``clk`` and ``pclk`` ports is budgeted for the ``shift``
   mode. Sign-off drove both from ideal sources of the same edge.
 * Sign-off holds ``scan_en`` constant in each mode, so its change between

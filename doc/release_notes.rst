@@ -5,8 +5,10 @@ hull-txbf Release Notes
 1 Release 1.1
 =============
 
-Release 1.1 of hull-txbf was built and signed off at commit ab67b09. The
-commits after it change documents and records only. It changes the top by a
+Release 1.1 of hull-txbf was built and signed off at commit ab67b09. Its
+hand-off set was built by ``make views`` at commit 6cea03a from the same
+databases. The other commits after ab67b09 change documents and records
+only. It changes the top by a
 metal-only ECO and leaves the RTL, the partition and the released top's
 flow as they were, so that ``make`` still builds part-15e and top-20e.
 
@@ -38,6 +40,13 @@ The changes of release 1.1 are listed below.
      - The timing models counted the driving cell into every arc, and the
        obstruction covered the pins.
      - ``make views``, ``make arc_compare``
+   * - The top's Liberty models written from sign-off's netlists and
+       extraction of each corner, with the partitions flat and each input
+       at its driver's transition (``scripts/timing_model.tcl``)
+     - Models from the flow's nominal extraction differed from flat timing
+       by up to 156 ps (``tdi`` setup, slow).
+     - ``make views`` at commit 6cea03a, ``make arc_compare`` at commit
+       cc7506a, at most 28 ps at any port
    * - Bench checks of the BIST backgrounds and of short ``presetn`` pulses
        in test mode, proofs for the other survivors
      - Eleven mutants survived without a further test.
@@ -71,6 +80,10 @@ The release rests on the runs listed below.
        ab67b09 on the same checkout
      - SIGNOFF PASS on ``txbf_part``, ``hull_txbf`` and ``hull_txbf_taps`` (29,
        30 and 31 groups), all 14 steps passed in 182 min 40 s
+   * - hand-off set
+     - ``make views`` at commit 6cea03a and ``make arc_compare`` at commit
+       cc7506a on the same checkout
+     - 318 parts with their manifest, models within 28 ps of flat timing
 
 1.3 Figures
 -----------
@@ -92,9 +105,8 @@ Mutants caught, top                    26/30, 19/20  27/30, 19/20
 --------------
 
 The open items of release 1.1 are listed in the README's section 1. The
-hand-off set was not built from top-20t with ``make views`` in the release
-run, and the timing models were compared with flat timing on scratch models
-only (``runs/top_taps.rst``, section 5).
+hand-off set is not part of the ``make signoff`` run and was built after it
+from the signed-off databases (``runs/top_taps.rst``, section 5).
 
 2 Release 1.0
 =============

@@ -8,8 +8,8 @@
 # ------------------------------------------------------------------------------
 # The top and all four partition copies as one netlist in sta, a session for
 # each mode and corner. By default it reads the netlists and the per-corner
-# extraction that sign-off wrote for each level (slow with maximum RC, fast
-# with minimum RC). FLAT_FROM = flow reads the flow's final netlists and its
+# extraction that sign-off wrote for each level (capacitance times 1.12 slow
+# and 0.88 fast). FLAT_FROM = flow reads the flow's final netlists and its
 # single extraction at both corners instead.
 FLAT_DIR        = build/flat
 FLAT_THREADS    = 4

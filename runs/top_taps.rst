@@ -197,7 +197,7 @@ obstruction. Its Liberty models came from the flow's generate_abstract
 step, which reads the flow's single nominal extraction, the partitions'
 Liberty views and an SDC without any driving cell. ``make arc_compare``
 compared them with flat timing on sign-off's extraction of each corner
-(maximum RC slow, minimum RC fast) and found differences of up to 189 ps.
+and found differences of up to 189 ps.
 
 .. code-block:: text
 
@@ -232,8 +232,8 @@ a chip times the model, and fails on a port that differs by more than
 ``ARC_LIMIT`` (0.040 ns).
 
 ``make views`` at commit 6cea03a on the release build (clone of section 1)
-wrote 318 parts with their manifest, and ``make arc_compare`` passed. Its
-lines follow.
+wrote 318 parts with their manifest, and ``make arc_compare`` at commit
+cc7506a passed at all three corners. Its lines follow.
 
 .. code-block:: text
 
@@ -241,32 +241,34 @@ lines follow.
    arc_compare slow jtag_inputs    ports   2 setup model  48.780 flat  48.762 diff   0.018 hold model   0.242 flat   0.265 diff  -0.023 port_diff   0.023 tms setup
    arc_compare slow jtag_output    ports   1 max model   1.572 flat   1.546 diff   0.026 min model   1.487 flat   1.461 diff   0.026 port_diff   0.026 tdo min
    arc_compare slow largest difference 0.028 ns at pulse_code[75] min, derating none
+   arc_compare typ  largest difference 0.016 ns at pulse_code[93] min, derating none
    arc_compare fast largest difference 0.008 ns at pulse_code[77] min, derating none
 
-The largest difference of any port in each group before and after, model
-less flat in ns, is listed below. The earlier figures were compared without
-a driving cell on the clock ports.
+The earlier models, still in the release build's variant ``taps_views``,
+were compared again under the same conditions, with ``ARC_MODEL_slow`` and
+``ARC_MODEL_fast`` set to them, ``ARC_LIMIT=1.0`` and an ``ARC_DIR`` of
+their own. The table below lists for each group the port that differs most,
+model less flat in ns, before and after.
 
-=================  ===========  ===========  ===========  ===========
-Group              Slow before  Slow after   Fast before  Fast after
-=================  ===========  ===========  ===========  ===========
-line inputs        see text     -0.001       see text     -0.000
-trig               see text     +0.000       see text     +0.000
-line_ready         -0.103       -0.000       +0.044       -0.000
-pulser outputs     see text     +0.028       see text     +0.008
-APB inputs         +0.151       -0.003       see text     -0.002
-APB outputs        see text     +0.003       see text     +0.001
-tdi, tms           +0.189       +0.023       see text     -0.007
-tdo                see text     +0.026       see text     +0.007
-=================  ===========  ===========  ===========  ===========
+=================  ===========  ===========  ===========  ===========  ===========
+Group              Slow before  Slow after   Typ after    Fast before  Fast after
+=================  ===========  ===========  ===========  ===========  ===========
+line inputs        -0.010       -0.001       +0.001       +0.012       -0.000
+trig               -0.049       +0.000       -0.000       +0.011       +0.000
+line_ready         -0.123       -0.000       +0.000       +0.039       -0.000
+pulser outputs     -0.109       +0.028       +0.016       +0.018       +0.008
+APB inputs         +0.125       -0.003       -0.002       -0.033       -0.002
+APB outputs        -0.095       +0.003       +0.002       +0.022       +0.001
+tdi, tms           +0.156       +0.023       +0.013       -0.018       -0.007
+tdo                -0.093       +0.026       +0.014       +0.027       +0.007
+=================  ===========  ===========  ===========  ===========  ===========
 
-The earlier run's per-group lines were not kept, so only the figures quoted
-above stand in the table. What remains comes from the clock ports. The
-chip's driver sees the model's clock pin as one lumped load (115 fF on
-``tck``), while flat timing sees the extracted wire behind it, whose
-resistance hides part of that load. The driver's delay then reads 20 to
-26 ps longer on ``tck`` and ``clk`` at the slow corner, which makes the
-model's outputs later and its input setup slack larger by that much.
+The typical corner had no comparison before. What remains comes from the
+clock ports. The chip's driver sees the model's clock pin as one lumped
+load (115 fF on ``tck``), while flat timing sees the extracted wire behind
+it, whose resistance hides part of that load. The driver's delay then reads
+20 to 26 ps longer on ``tck`` and ``clk`` at the slow corner, which makes
+the model's outputs later and its input setup slack larger by that much.
 
 The checks were seen to fail. ``make arc_compare ARC_CORNERS=slow
 ARC_LIMIT=0.010`` stopped with ``arc_compare: ERROR: pulse_code[75] min
@@ -276,8 +278,8 @@ differs by 0.028 ns, more than the limit of 0.010 ns``.
 one input stopped with ``timing_model: ERROR: ... holds 106 inputs, the design
 107``, and ``liberty_supply_pins.py`` refused a model that already had its
 supply pins. ``make flat_timing`` on the same build after the loading code
-moved to ``scripts/flat_design.tcl`` gave the six summary lines of section 4
-character for character.
+moved to ``scripts/flat_design.tcl`` gave the release run's six summary
+lines character for character.
 
 
 6 Not Checked
@@ -293,8 +295,8 @@ character for character.
   TopMetal1 change (``layer/TopMetal1: 1 changes``, 19 of 20 items).
 * The cause of the drop analysis's 3.1% with the kept arrays was not traced.
 * The drop is static. The shares of the taps hold for taps at one voltage.
-* The models were compared with flat timing in mode ``func`` at the slow and
-  fast corners. The typical model, the ``shift`` and ``capture`` modes and
-  the test inputs' arcs were not compared. Each constraint of a model holds
-  for the transition listed for its input, and a chip whose driver gives a
-  slower one was not timed here.
+* The models were compared with flat timing in mode ``func`` at the three
+  corners. The ``shift`` and ``capture`` modes and the test inputs' arcs
+  were not compared. Each constraint of a model holds for the transition
+  listed for its input, and a chip whose driver gives a slower one was not
+  timed here.
