@@ -3,26 +3,8 @@
 # Port timing of the top's Liberty model against flat timing
 # ==============================================================================
 
-# Anything that can't be read, and any figure that can't be taken, ends the
-# session with exit code 1
-proc fail {message} {
-  puts "arc_compare: ERROR: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "no file $path"
-  }
-  return $path
-}
+set flat_prefix arc_compare
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -31,8 +13,7 @@ set corner      [setting ARC_CORNER]
 set model       [require_file [setting ARC_MODEL]]
 set reports     [setting ARC_REPORTS]
 set mode        func
-set derate      [expr {[info exists ::env(ARC_DERATE)] && $::env(ARC_DERATE) ne "" ? $::env(ARC_DERATE) : "none"}]
-
+set derate      [setting ARC_DERATE none]
 set limit       [setting ARC_LIMIT]
 
 if {$derate ni {none sdc}} {
@@ -44,7 +25,6 @@ if {![string is double -strict $limit] || $limit <= 0} {
 
 file mkdir $reports
 
-source [file join [file dirname [info script]] flat_design.tcl]
 set top_design $flat_top_design
 
 # Port groups of the interface specification, each timed against its own
@@ -288,7 +268,7 @@ flat_check_spef $top_spef $part_spef
 
 constrain_ports
 flat_read_parasitics $top_spef $part_spef $partitions
-flat_check_annotation arc_compare
+flat_check_annotation
 
 set flat_figures [measure flat]
 

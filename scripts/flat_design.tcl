@@ -3,8 +3,35 @@
 # Top and partition copies loaded flat in sta
 # ==============================================================================
 
-# Sourced by flat_timing.tcl, arc_compare.tcl and timing_model.tcl, each of
-# which defines its own procs fail and require_file first.
+# Sourced first by flat_timing.tcl, arc_compare.tcl and timing_model.tcl,
+# each of which sets flat_prefix to its own name for its messages
+
+# ------------------------------------------------------------------------------
+# Failures and settings
+# ------------------------------------------------------------------------------
+# Anything that can't be read, and any figure that can't be taken, ends the
+# session with exit code 1
+proc fail {message} {
+  puts "$::flat_prefix: ERROR: $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+proc require_file {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "no file $path"
+  }
+  return $path
+}
 
 set flat_script_dir  [file dirname [file normalize [info script]]]
 set flat_top_design  hull_txbf
@@ -100,7 +127,7 @@ proc flat_copy_of {name} {
   return [expr {[regexp {^(u_part[0-3])/} $name -> copy] ? $copy : "top"}]
 }
 
-proc flat_check_annotation {prefix} {
+proc flat_check_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -153,7 +180,7 @@ proc flat_check_annotation {prefix} {
     $connected finish
     if {$section eq "partial" || $loads > 0} {
       if {$missing < 20} {
-        puts "$prefix: driver $name with $loads loads, annotation $section"
+        puts "$::flat_prefix: driver $name with $loads loads, annotation $section"
       }
       incr missing
     }
@@ -161,7 +188,7 @@ proc flat_check_annotation {prefix} {
   if {$missing > 0} {
     fail "$missing drivers with loads lack parasitics"
   }
-  puts "$prefix: every driver with a load is annotated, $boundary across a partition edge in two pieces"
+  puts "$::flat_prefix: every driver with a load is annotated, $boundary across a partition edge in two pieces"
 }
 
 # ------------------------------------------------------------------------------

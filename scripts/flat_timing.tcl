@@ -3,29 +3,8 @@
 # Flat timing of the top with every partition copy
 # ==============================================================================
 
-# Anything that can't be read, or a part that the design must have and
-# doesn't, ends the session with exit code 1.
-proc fail {message} {
-  puts "flat_timing: ERROR: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
-proc require_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "no file $path"
-  }
-  return $path
-}
+set flat_prefix flat_timing
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -59,8 +38,6 @@ if {$clocks eq "ideal"} {
 }
 
 file mkdir $reports
-
-source [file join [file dirname [info script]] flat_design.tcl]
 
 # ------------------------------------------------------------------------------
 # Libraries and netlists
@@ -126,7 +103,7 @@ if {[llength [get_clocks -quiet clk]] == 0} {
 read_parasitics
 
 if {$parasitics eq "spef"} {
-  flat_check_annotation flat_timing
+  flat_check_annotation
 }
 
 # ------------------------------------------------------------------------------

@@ -3,26 +3,8 @@
 # Top's Liberty model from the flat netlist
 # ==============================================================================
 
-# Anything that can't be read, and any figure that can't be taken, ends the
-# session with exit code 1
-proc fail {message} {
-  puts "timing_model: ERROR: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "no file $path"
-  }
-  return $path
-}
+set flat_prefix timing_model
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -37,8 +19,6 @@ if {$corner ni {slow typ fast}} {
 if {$step ni {transitions model}} {
   fail "MODEL_STEP is '$step', not transitions or model"
 }
-
-source [file join [file dirname [info script]] flat_design.tcl]
 
 # ------------------------------------------------------------------------------
 # Libraries, netlists and constraints
@@ -110,7 +90,7 @@ if {$step eq "model"} {
 }
 
 flat_read_parasitics $top_spef $part_spef $partitions
-flat_check_annotation timing_model
+flat_check_annotation
 
 # ------------------------------------------------------------------------------
 # Transitions
