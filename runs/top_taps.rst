@@ -279,7 +279,11 @@ one input stopped with ``timing_model: ERROR: ... holds 106 inputs, the design
 107``, and ``liberty_supply_pins.py`` refused a model that already had its
 supply pins. ``make flat_timing`` on the same build after the loading code
 moved to ``scripts/flat_design.tcl`` gave the release run's six summary
-lines character for character.
+lines character for character. At commit e57e6ce, where the scripts share
+their failure and settings procedures as well, ``make views``,
+``make arc_compare``, ``make arc_compare_self_test`` and ``make
+flat_timing`` were run again in 31 min 37 s and gave the same parts,
+differences and summary lines.
 
 
 6 Not Checked
