@@ -190,7 +190,8 @@ below for ``hull_txbf``.
        constraints hold
      - each corner
    * - ``hull_txbf.v``
-     - final netlist, partitions as instances of ``txbf_part``
+     - final netlist as sign-off exported it, with the antenna diodes that
+       the extraction holds, partitions as instances of ``txbf_part``
      - all
    * - ``hull_txbf_power.v``
      - final netlist with supply connections and every physical cell

@@ -46,6 +46,7 @@ arc_session = ARC_CORNER=$(1) ARC_MODEL=$(2) ARC_REPORTS=$(3) ARC_DERATE=$(ARC_D
 # without its own ERROR line is reported from its log.
 .PHONY: arc_compare
 arc_compare:
+	$(FLAT_NETLISTS)
 	mkdir -p $(ARC_DIR)
 	rm -f $(ARC_DIR)/arc_compare.txt
 	errors=0; \

@@ -9,8 +9,8 @@
 # The top and all four partition copies as one netlist in sta, a session for
 # each mode and corner. By default it reads the netlists and the per-corner
 # extraction that sign-off wrote for each level (capacitance times 1.12 slow
-# and 0.88 fast). FLAT_FROM = flow reads the flow's final netlists and its
-# single extraction at both corners instead.
+# and 0.88 fast). FLAT_FROM = flow reads netlists written from the flow's
+# final databases and its single extraction at both corners instead.
 FLAT_DIR        = build/flat
 FLAT_THREADS    = 4
 FLAT_MODES      = func shift capture
@@ -23,9 +23,25 @@ SIGNOFF_OUT     = build/signoff
 # The top is its supply tap ECO, whose sign-off folder is hull_txbf_taps
 FLAT_TOP_SIGNOFF = $(SIGNOFF_OUT)/hull_txbf_taps
 
+# The flow's own netlists are written again from its final databases with
+# their antenna diodes (scripts/flow_netlist.tcl), which its 6_final.v
+# leaves out while its SPEF keeps them.
+FLOW_NETLIST_DIR = build/flow_netlists
+
+define flow_netlists
+	mkdir -p $(FLOW_NETLIST_DIR)
+	for level in hull_txbf:$(TAPS_RESULTS) txbf_part:$(PART_ECO_RESULTS); do \
+	  name=$${level%%:*}; log=$(FLOW_NETLIST_DIR)/$$name.log; \
+	  NETLIST_ODB=$${level#*:}/6_final.odb NETLIST_OUT=$(FLOW_NETLIST_DIR)/$$name.v \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/flow_netlist.tcl > $$log 2>&1; \
+	  grep -q '^flow_netlist: ' $$log || { echo "flow_netlist: $$name was not written, see $$log"; tail -n 5 $$log; exit 1; }; \
+	done
+endef
+
 ifeq ($(FLAT_FROM),flow)
-FLAT_TOP_NETLIST    ?= $(TAPS_RESULTS)/6_final.v
-FLAT_PART_NETLIST   ?= $(PART_ECO_RESULTS)/6_final.v
+FLAT_TOP_NETLIST    ?= $(FLOW_NETLIST_DIR)/hull_txbf.v
+FLAT_PART_NETLIST   ?= $(FLOW_NETLIST_DIR)/txbf_part.v
+FLAT_NETLISTS        = $(flow_netlists)
 FLAT_TOP_SPEF_slow  ?= $(TAPS_RESULTS)/6_final.spef
 FLAT_TOP_SPEF_typ   ?= $(TAPS_RESULTS)/6_final.spef
 FLAT_TOP_SPEF_fast  ?= $(TAPS_RESULTS)/6_final.spef
@@ -50,6 +66,7 @@ FLAT_SESSIONS = $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
 .PHONY: flat_timing
 flat_timing:
 	case "$(FLAT_FROM)" in signoff|flow) ;; *) echo "flat_timing: FLAT_FROM is $(FLAT_FROM), not signoff or flow"; exit 1;; esac
+	$(FLAT_NETLISTS)
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/flat_timing.txt
 	errors=0; \

@@ -37,9 +37,10 @@ RAILS        = ["VDD", "VSS"]
 NETSIM_RUNS  = ["bist_apb", "bist_tap", "tap"]
 TIMING_FILES = ["setup.rpt", "hold.rpt", "effective.sdc"]
 
-# The flow's netlist leaves out filler, decap and antenna diode cells. The
-# power-pin netlist keeps every instance of the database.
-FLOW_NETLIST_LEAVES_OUT = {"CORE_SPACER", "CORE_ANTENNACELL"}
+# The hand-off netlist is sign-off's export of the final database, which
+# leaves out filler, decap and tap cells and keeps the antenna diodes that
+# the extraction holds. The power-pin netlist keeps every instance.
+SIGNOFF_NETLIST_LEAVES_OUT = {"CORE_SPACER"}
 
 # The top's hand-off database is its supply tap ECO, with its own sign-off
 # configuration. The top's models are written from sign-off's netlists and
@@ -181,10 +182,11 @@ class Views:
         # Netlists, held to the instances that sign-off's session counted in
         # the judged database
         masters = self.masters(level)
-        if self.need(final(level, "6_final.v"), f"netlist of {level}") and masters:
-            kept = {name: count for name, (kind, count) in masters.items() if kind not in FLOW_NETLIST_LEAVES_OUT}
-            self.same_instances(level, final(level, "6_final.v"), kept)
-        self.add(f"{level}/{level}.v", final(level, "6_final.v"), flow)
+        netlist = f"{folder}/layout/final.v"
+        if self.need(netlist, f"netlist of {level}") and masters:
+            kept = {name: count for name, (kind, count) in masters.items() if kind not in SIGNOFF_NETLIST_LEAVES_OUT}
+            self.same_instances(level, netlist, kept)
+        self.add(f"{level}/{level}.v", netlist, run)
         if not self.check_only:
             power = f"{self.views}/{level}/{level}_power.v"
             if self.need(power, f"power-pin netlist of {level}") and masters:
