@@ -286,6 +286,22 @@ flat_timing`` were run again in 31 min 37 s and gave the same parts,
 differences and summary lines.
 
 
+The hand-off netlists were the flow's ``6_final.v``, which leaves out the
+1,043 antenna diodes of the top (155 in the partition) that sign-off's SPEF
+holds, so that a load reached only through a diode's pin lost its
+parasitics in a chip's timing. From commit 37eb46f ``make views`` hands off
+sign-off's exports, which the models and flat timing read, and ``make
+flat_timing FLAT_FROM=flow`` reads netlists written from the flow's final
+databases with their diodes (``scripts/flow_netlist.tcl``). On the release
+build ``make views`` wrote the same 318 parts, and the flow-extraction run
+passed all six sessions in ``build/flat_flow``.
+
+.. code-block:: text
+
+   flat_timing func    slow setup_wns    0.730 setup_tns      0.000 hold_wns    0.030 ... PASS
+   flat_timing func    fast setup_wns    2.932 setup_tns      0.000 hold_wns    0.033 ... PASS
+   flat_timing: 6 of 6 sessions pass
+
 6 Not Checked
 =============
 
