@@ -6,7 +6,7 @@ hull-txbf Release Notes
 =============
 
 Release 1.1 of hull-txbf was built and signed off at commit ab67b09. Its
-hand-off set was built by ``make views`` at commit 6cea03a from the same
+hand-off set was built by ``make views`` at commit 37eb46f from the same
 databases. The other commits after ab67b09 change documents and records
 only. It changes the top by a
 metal-only ECO and leaves the RTL, the partition and the released top's
@@ -45,8 +45,11 @@ The changes of release 1.1 are listed below.
        at its driver's transition (``scripts/timing_model.tcl``)
      - Models from the flow's nominal extraction differed from flat timing
        by up to 156 ps (``tdi`` setup, slow).
-     - ``make views`` at commit 6cea03a, ``make arc_compare`` at commit
-       cc7506a, at most 28 ps at any port
+     - ``make views``, ``make arc_compare``, at most 28 ps at any port
+   * - Hand-off netlists taken from sign-off's exports
+     - The flow's ``6_final.v`` left out the antenna diodes that the
+       hand-off SPEF holds.
+     - ``make views``, ``make flat_timing FLAT_FROM=flow``
    * - Bench checks of the BIST backgrounds and of short ``presetn`` pulses
        in test mode, proofs for the other survivors
      - Eleven mutants survived without a further test.
@@ -81,8 +84,8 @@ The release rests on the runs listed below.
      - SIGNOFF PASS on ``txbf_part``, ``hull_txbf`` and ``hull_txbf_taps`` (29,
        30 and 31 groups), all 14 steps passed in 182 min 40 s
    * - hand-off set
-     - ``make views`` at commit 6cea03a and ``make arc_compare`` at commit
-       cc7506a on the same checkout
+     - ``make views`` at commit 37eb46f and ``make arc_compare`` at commit
+       e57e6ce on the same checkout
      - 318 parts with their manifest, models within 28 ps of flat timing
 
 1.3 Figures
