@@ -355,4 +355,5 @@ include mk/elaboration.mk
 include mk/netsim.mk
 include mk/handoff.mk
 include mk/arcs.mk
+include mk/lead.mk
 include mk/ci.mk

@@ -29,6 +29,7 @@ if {[info exists ::env(TXBF_SPEF)] && $::env(TXBF_SPEF) ne ""} {
 }
 
 set block [ord::get_db_block]
+source $::env(TXBF_FLOW)/common/sram_lead.tcl
 
 # Groups that must not be empty, by design
 set required [dict create \
@@ -214,9 +215,9 @@ foreach row $rows {
 # ------------------------------------------------------------------------------
 # SRAM lead
 # ------------------------------------------------------------------------------
-# Lead of each SRAM clock pin over the mean arrival of all registers, and
-# the worst slacks that it serves: input hold at the SRAM and the read path
-# into the capturing registers
+# Lead of each SRAM clock pin over the earliest register that drives it
+# (sram_lead.tcl), and the worst slacks that it serves: input hold at the
+# SRAM and the read path into the capturing registers
 lassign [dict get $statistics all] least mean most
 set summary [format "CLOCK %s %s %s registers %.3f/%.3f/%.3f skew %.3f" \
   $report_corner $::env(DESIGN_NAME) $report_clock $least $mean $most [expr {$most - $least}]]
@@ -236,28 +237,25 @@ proc ::txbf_worst_slack {args} {
 }
 
 if {[llength [dict get $groups sram]] > 0} {
-  set reference [lindex [dict get $statistics all] 1]
+  set register_cells [dict create]
+  foreach pin [concat [dict get $groups registers] [dict get $groups gated]] {
+    dict set register_cells [get_full_name [get_cells -of_objects $pin]] $pin
+  }
   set leads     {}
   set holds     {}
   set reads     {}
   utl::report ""
-  utl::report "SRAM lead at the $report_corner corner (ns)"
+  utl::report "SRAM lead at the $report_corner corner from the earliest driving register, without derating (ns)"
   utl::report [format "  %-46s %8s %8s %10s %10s" sram arrival lead input_hold read_path]
   foreach pin [dict get $groups sram] {
     set sram [get_cells -of_objects $pin]
     if {![get_property $pin is_register_clock]} {
       continue
     }
-    set inputs {}
-    foreach input [get_pins -of_objects $sram -filter "direction == input"] {
-      if {![get_property $input is_clock]} {
-        lappend inputs $input
-      }
-    }
-    set hold [::txbf_worst_slack -path_delay min -to $inputs]
+    set hold [::txbf_worst_slack -path_delay min -to [::txbf_sram_inputs $sram]]
     set read [::txbf_worst_slack -path_delay max -from $pin]
     set arrival [get_property $pin arrival_max_rise]
-    set lead    [expr {$reference - $arrival}]
+    set lead    [::txbf_lead $pin [::txbf_sram_drivers $sram $register_cells]]
     lappend leads $lead
     lappend holds $hold
     lappend reads $read

@@ -9,6 +9,8 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+source $::env(TXBF_FLOW)/common/sram_lead.tcl
+
 set property [odb::dbStringProperty_find $block txbf_sram_clock_pins]
 if {$property eq "NULL"} {
   utl::error FLW 1010 "No SRAM clock pins were taken off the clock net before the tree"
@@ -22,17 +24,20 @@ estimate_parasitics -placement
 # Limits
 # ------------------------------------------------------------------------------
 # The lead serves the SRAM input hold and the read path and is paid for by
-# input setup. The SRAM clock slew is held at the slow corner to the 0.15 ns
-# that sign-off allows at typical, which leaves about 20% in hand. Taps are
-# looked for up to 0.6 ns ahead of the window, to cover two buffers and
-# their wire.
-set lead_least     0.50
-set lead_most      1.00
-set lead_start     0.75
+# input setup. It counts from the earliest register that drives each SRAM,
+# and the tree builds 1.1 ns in a window of 1.0 to 1.5 ns (plan.rst section
+# 6.2). The SRAM clock slew is held at the slow corner to the 0.15 ns that
+# sign-off allows at typical, which leaves about 20% in hand. Taps are looked
+# for up to 0.6 ns ahead of the window, to cover two buffers and their wire,
+# and up to 1,300 um away, since the root's nets lie about 1,000 to 1,250 um
+# from the wave port SRAMs and only they arrive early enough for 1.1 ns.
+set lead_least     1.00
+set lead_most      1.50
+set lead_target    1.10
 set lead_guard     0.03
 set max_fanout     8
 set max_slew       0.15
-set tap_reach      800.0
+set tap_reach      1300.0
 set tap_band       0.10
 set tap_count      2
 set tap_ahead      0.60
@@ -45,32 +50,17 @@ if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
 }
 
 # ------------------------------------------------------------------------------
-# Mean register arrival
+# Registers
 # ------------------------------------------------------------------------------
-proc ::txbf_mean_arrival {pins property} {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [get_property $pin $property]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-      continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  if {$count == 0} {
-    utl::error FLW 1011 "No register clock pin has a clock arrival"
-  }
-  return [expr {$total / $count}]
-}
-
-set register_pins {}
+set register_cells [dict create]
 foreach pin [all_registers -clock_pins] {
   if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend register_pins $pin
+    dict set register_cells [get_full_name [get_cells -of_objects $pin]] $pin
   }
 }
-set mean_arrival [::txbf_mean_arrival $register_pins arrival_max_rise]
+if {[dict size $register_cells] == 0} {
+  utl::error FLW 1011 "No register clock pin in the design"
+}
 
 # ------------------------------------------------------------------------------
 # SRAMs and their clock pins
@@ -108,6 +98,17 @@ proc ::txbf_sram_pin {sram_pins sram term} {
     }
   }
   utl::error FLW 1013 "SRAM pin $sram/$term has no timing pin"
+}
+
+# Registers that drive each SRAM, whose earliest arrival sets its lead
+set sram_drivers [dict create]
+foreach sram [dict keys $sram_terms] {
+  set cell [get_cells -of_objects [::txbf_sram_pin $sram_pins $sram A_CLK]]
+  dict set sram_drivers $sram [::txbf_sram_drivers $cell $register_cells]
+}
+
+proc ::txbf_reference {sram_drivers sram} {
+  return [lindex [::txbf_earliest [dict get $sram_drivers $sram]] 0]
 }
 
 # ------------------------------------------------------------------------------
@@ -244,7 +245,9 @@ set trials [dict create]
 foreach sram [dict keys $branches] {
   lassign [dict get $branches $sram] driver leaf leaf_x leaf_y
   set clock_pin [::txbf_sram_pin $sram_pins $sram A_CLK]
-  set earliest [expr {$mean_arrival - $lead_most - $tap_ahead}]
+  set reference [::txbf_reference $sram_drivers $sram]
+  set latest    [expr {$reference - $lead_least * $::txbf_lead_derate}]
+  set earliest  [expr {$reference - ($lead_most + $tap_ahead) * $::txbf_lead_derate}]
   set bands    [dict create]
   foreach tap $taps {
     set net [$block findNet $tap]
@@ -252,7 +255,7 @@ foreach sram [dict keys $branches] {
       continue
     }
     set arrival [::txbf_driver_arrival $net]
-    if {$arrival > $mean_arrival - $lead_least || $arrival < $earliest} {
+    if {$arrival > $latest || $arrival < $earliest} {
       continue
     }
     set reach 1e9
@@ -296,6 +299,9 @@ foreach sram [dict keys $branches] {
   if {![dict exists $trials $sram]} {
     utl::error FLW 1022 "No tap gives $sram a clock slew of $max_slew ns or less"
   }
+  set arrivals [lmap trial [dict get $trials $sram] {lindex $trial 5}]
+  utl::info FLW 1026 [format "%s earliest driver %.3f ns, %d taps, arrivals %.3f to %.3f ns" $sram $reference \
+    [llength $candidates] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # ------------------------------------------------------------------------------
@@ -306,12 +312,13 @@ foreach sram [dict keys $branches] {
 # the best few choices of each are then timed again with all the others in
 # place. A tap keeps at most the Liberty fanout limit of 8, which binds
 # clock nets too.
-proc ::txbf_attach {block branches trials sram_pins register_pins lead window max_fanout} {
+proc ::txbf_attach {block branches trials sram_pins sram_drivers lead window max_fanout} {
   lassign $window least most
+  set derate $::txbf_lead_derate
   foreach pass {cached timed} {
-    set mean   [::txbf_mean_arrival $register_pins arrival_max_rise]
-    set target [expr {$mean - $lead}]
     foreach sram [dict keys $branches] {
+      set reference [::txbf_reference $sram_drivers $sram]
+      set target    [expr {$reference - $lead * $derate}]
       lassign [dict get $branches $sram] driver leaf
       set clock_pin [::txbf_sram_pin $sram_pins $sram A_CLK]
       ::txbf_release $driver
@@ -319,7 +326,8 @@ proc ::txbf_attach {block branches trials sram_pins register_pins lead window ma
       set ranked {}
       foreach trial [dict get $trials $sram] {
         set arrival [lindex $trial 5]
-        if {$mean - $arrival >= $least && $mean - $arrival <= $most} {
+        set reached [expr {($reference - $arrival) / $derate}]
+        if {$reached >= $least && $reached <= $most} {
           lappend ranked [lreplace $trial 5 5 [expr {abs($target - $arrival)}]]
         }
       }
@@ -337,7 +345,8 @@ proc ::txbf_attach {block branches trials sram_pins register_pins lead window ma
         ::txbf_hang $block $driver $leaf {*}[lrange $choice 0 4]
         set arrival [get_property $clock_pin arrival_max_rise]
         set error   [expr {abs($target - $arrival)}]
-        set inside  [expr {$mean - $arrival >= $least && $mean - $arrival <= $most}]
+        set reached [expr {($reference - $arrival) / $derate}]
+        set inside  [expr {$reached >= $least && $reached <= $most}]
         if {$inside && ($chosen eq {} || $error < [lindex $chosen 5])} {
           set chosen [lreplace $choice 5 5 $error]
         }
@@ -356,6 +365,7 @@ proc ::txbf_attach {block branches trials sram_pins register_pins lead window ma
   foreach sram [dict keys $branches] {
     lassign [dict get $branches $sram] driver leaf
     set clock_pin [::txbf_sram_pin $sram_pins $sram A_CLK]
+    set target    [expr {[::txbf_reference $sram_drivers $sram] - $lead * $derate}]
     utl::info FLW 1023 [format "%s arrival %.3f ns for %.3f ns from %s through %s and %s" $sram \
       [get_property $clock_pin arrival_max_rise] $target [[[::txbf_buffer_input $driver] getNet] getName] \
       [[$driver getMaster] getName] [[$leaf getMaster] getName]]
@@ -380,12 +390,11 @@ proc ::txbf_worst_slack {args} {
   return $worst
 }
 
-# Lead of each SRAM over the mean register arrival, and its worst slacks:
-# input hold and setup at the SRAM pins, read path and read data hold at the
-# registers that capture it
-proc ::txbf_sram_timing {sram_pins register_pins sram_names} {
-  set late_mean  [::txbf_mean_arrival $register_pins arrival_max_rise]
-  set early_mean [::txbf_mean_arrival $register_pins arrival_min_rise]
+# Lead of each SRAM over its earliest driving register, and its worst
+# slacks: input hold and setup at the SRAM pins, read path and read data
+# hold at the registers that capture it. The fast lead is read from the
+# early arrivals, which are the fast corner's.
+proc ::txbf_sram_timing {sram_pins sram_drivers sram_names} {
   set timing [dict create]
   foreach sram $sram_names {
     set clock_pin [::txbf_sram_pin $sram_pins $sram A_CLK]
@@ -396,8 +405,9 @@ proc ::txbf_sram_timing {sram_pins register_pins sram_names} {
         lappend inputs $pin
       }
     }
-    dict set timing $sram slow_lead  [expr {$late_mean - [get_property $clock_pin arrival_max_rise]}]
-    dict set timing $sram fast_lead  [expr {$early_mean - [get_property $clock_pin arrival_min_rise]}]
+    set early_register [tcl::mathfunc::min {*}[lmap pin [dict get $sram_drivers $sram] {get_property $pin arrival_min_rise}]]
+    dict set timing $sram slow_lead  [::txbf_lead $clock_pin [dict get $sram_drivers $sram]]
+    dict set timing $sram fast_lead  [expr {$early_register - [get_property $clock_pin arrival_min_rise]}]
     dict set timing $sram slow_hold  [::txbf_worst_slack -path_delay min -to $inputs -scenes slow]
     dict set timing $sram fast_hold  [::txbf_worst_slack -path_delay min -to $inputs -scenes fast]
     dict set timing $sram slow_setup [::txbf_worst_slack -path_delay max -to $inputs -scenes slow]
@@ -429,7 +439,7 @@ proc ::txbf_print_timing {title timing} {
 # again at each lead tried. It only rises from round to round, so that the
 # search ends. The guard keeps the lead reached, within the step of taps and
 # sizes, inside the window.
-proc ::txbf_lead {timing hold_margin window guard} {
+proc ::txbf_lead_choice {timing hold_margin target window guard} {
   lassign $window least most
   set hold  -1e9
   set read  -1e9
@@ -440,19 +450,19 @@ proc ::txbf_lead {timing hold_margin window guard} {
     set read  [expr {max($read, $lead - [dict get $timing $sram slow_read])}]
     set setup [expr {min($setup, $lead + [dict get $timing $sram slow_setup])}]
   }
-  set chosen [expr {min(max($least + $guard, $hold, $read), $most - $guard, $setup)}]
+  set chosen [expr {min(max($least + $guard, $target, $hold, $read), $most - $guard, $setup)}]
   return [list $chosen $hold $read $setup]
 }
 
 set sram_names [lsort [dict keys $branches]]
 set window     [list $lead_least $lead_most]
-set lead       $lead_start
+set lead       $lead_target
 for {set round 1} {$round <= 4} {incr round} {
-  ::txbf_attach $block $branches $trials $sram_pins $register_pins $lead $window $max_fanout
-  set timing [::txbf_sram_timing $sram_pins $register_pins $sram_names]
+  ::txbf_attach $block $branches $trials $sram_pins $sram_drivers $lead $window $max_fanout
+  set timing [::txbf_sram_timing $sram_pins $sram_drivers $sram_names]
   ::txbf_print_timing [format "SRAM clock at the lead %.3f ns" $lead] $timing
 
-  lassign [::txbf_lead $timing $hold_margin $window $lead_guard] next lead_hold lead_read lead_setup
+  lassign [::txbf_lead_choice $timing $hold_margin $lead_target $window $lead_guard] next lead_hold lead_read lead_setup
   utl::info FLW 1017 [format "SRAM lead for input hold %.3f, read path %.3f, input setup at most %.3f ns" \
     $lead_hold $lead_read $lead_setup]
   if {$next - $lead < 0.01 || $round == 4} {
@@ -474,8 +484,23 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-set timing [::txbf_sram_timing $sram_pins $register_pins $sram_names]
+set timing [::txbf_sram_timing $sram_pins $sram_drivers $sram_names]
 ::txbf_print_timing "SRAM clock at the chosen lead, placed" $timing
+
+# ------------------------------------------------------------------------------
+# Lead report
+# ------------------------------------------------------------------------------
+# One line a SRAM, read by scripts/check_sram_lead.py
+set report [open $::env(REPORTS_DIR)/4_cts_sram_lead.rpt w]
+puts $report "SRAM lead at the slow corner from the earliest driving register, without derating (ns)"
+puts $report [format "%-44s %-60s %8s %8s %8s" sram register register_at sram_at lead]
+foreach sram $sram_names {
+  set clock_pin [::txbf_sram_pin $sram_pins $sram A_CLK]
+  lassign [::txbf_earliest [dict get $sram_drivers $sram]] register_at register
+  puts $report [format "%-44s %-60s %8.3f %8.3f %8.3f" $sram [get_full_name $register] \
+    $register_at [get_property $clock_pin arrival_max_rise] [dict get $timing $sram slow_lead]]
+}
+close $report
 
 foreach sram $sram_names {
   set reached [dict get $timing $sram slow_lead]
