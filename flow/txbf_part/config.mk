@@ -31,8 +31,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 # ------------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND = slang
+# The partition's own files alone, so that a change of the top's RTL leaves
+# the partition's stages as they are
+TXBF_PART_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TXBF_ROOT)/designs/txbf_part.json'))['files']))")
 export VERILOG_FILES      = $(TXBF_ROOT)/rtl/txbf_pkg.sv \
-                            $(filter-out %/txbf_pkg.sv,$(sort $(wildcard $(TXBF_ROOT)/rtl/*.sv)))
+                            $(sort $(addprefix $(TXBF_ROOT)/,$(filter-out rtl/txbf_pkg.sv,$(TXBF_PART_RTL))))
 export SDC_FILE           = $(TXBF_ROOT)/constraints/txbf_part/flow.sdc
 export TXBF_FLOW_SDC      = $(SDC_FILE)
 
