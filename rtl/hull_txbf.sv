@@ -130,6 +130,7 @@ module hull_txbf
   logic                  bist_start_allowed;
   logic                  bist_start;
   logic                  bist_finish;
+  logic                  bist_active;
   logic                  bist_running;
   logic                  bist_done;
   logic [MACROS-1:0]     bist_result;
@@ -172,6 +173,7 @@ module hull_txbf
     .bist_start_allowed (bist_start_allowed),
     .bist_start         (bist_start),
     .bist_finish        (bist_finish),
+    .bist_active        (bist_active),
     .bist_running       (bist_running),
     .bist_done          (bist_done),
     .bist_result        (bist_result),
@@ -206,7 +208,7 @@ module hull_txbf
     .seq_line          (seq_line),
     .seq_fire          (seq_fire),
     .tables_valid      (tables_valid),
-    .bist_running      (bist_running),
+    .bist_running      (bist_active),
     .bist_start        (bist_start),
     .wave_write_start  (wave_write_start),
     .wave_write_active (wave_write_active),
@@ -282,6 +284,7 @@ module hull_txbf
     .finish            (bist_finish),
     .sequencer_idle    (sequencer_idle),
     .config_idle       (config_idle),
+    .active            (bist_active),
     .running           (bist_running),
     .done              (bist_done),
     .result            (bist_result),

@@ -61,6 +61,28 @@ module txbf_apb_bridge (
   );
 
   // --------------------------------------------------------------------------
+  // Status settling after reset
+  // --------------------------------------------------------------------------
+  // presetn can cut a request that the core's synchronizer has already
+  // sampled, and busy rises for it up to two clk edges and three crossing
+  // delays later. The bridge leaves reset with no synchronizer delay in test
+  // mode, so status samples taken before its sixth pclk edge after reset are
+  // ignored. That covers a clk period of up to 1.9 times the pclk period
+  // with pclk at 50 MHz or slower.
+  logic [2:0] settle_q;
+  logic       status_settled;
+
+  assign status_settled = (settle_q == '1);
+
+  always_ff @(posedge pclk or negedge reset_n) begin
+    if (!reset_n) begin
+      settle_q <= '0;
+    end else if (!status_settled) begin
+      settle_q <= settle_q + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Transfer control
   // --------------------------------------------------------------------------
   logic        request_q;
@@ -74,7 +96,7 @@ module txbf_apb_bridge (
   // A transfer starts in its setup phase, or in its access phase when the
   // core was not yet clear, so apb_penable is not needed.
   assign transfer_waiting = apb_psel && !pready_q && !request_q;
-  assign core_clear       = !busy_sync && !acknowledge_sync;
+  assign core_clear       = status_settled && !busy_sync && !acknowledge_sync;
 
   always_ff @(posedge pclk or negedge reset_n) begin
     if (!reset_n) begin

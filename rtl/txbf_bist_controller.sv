@@ -17,6 +17,7 @@ module txbf_bist_controller
   input  logic                      sequencer_idle,
   input  logic                      config_idle,
 
+  output logic                      active,
   output logic                      running,
   output logic                      done,
   output logic [MACROS-1:0]         result,
@@ -68,9 +69,11 @@ module txbf_bist_controller
   // --------------------------------------------------------------------------
   // Start
   // --------------------------------------------------------------------------
-  logic running_q;
+  logic       running_q;
+  logic [1:0] start_delay_q;
+  logic [1:0] finish_delay_q;
 
-  assign start_allowed = sequencer_idle && !running_q;
+  assign start_allowed = sequencer_idle && !running_q && (finish_delay_q == '0);
   assign start         = (apb_start_request || tap_start_edge) && start_allowed;
 
   // --------------------------------------------------------------------------
@@ -152,6 +155,7 @@ module txbf_bist_controller
   // Each macro kind gets two cycles with every enable low, bist_enable high
   // for two idle cycles, the march, two more idle cycles, and bist_enable low
   // for two cycles, so A_BIST_EN never changes next to an access.
+  logic                  status_running_q;
   logic                  done_q;
   logic [MACROS-1:0]     result_q;
   logic                  collect_last;
@@ -165,7 +169,6 @@ module txbf_bist_controller
       kind_q      <= '0;
       partition_q <= '0;
       running_q   <= 1'b0;
-      done_q      <= 1'b0;
       result_q    <= '0;
     end else begin
       case (state_q)
@@ -173,8 +176,6 @@ module txbf_bist_controller
           if (start) begin
             state_q   <= BIST_DRAIN;
             running_q <= 1'b1;
-            done_q    <= 1'b0;
-            result_q  <= '0;
             kind_q    <= KIND_LINE0;
           end
         end
@@ -243,18 +244,53 @@ module txbf_bist_controller
             if (collect_last) begin
               state_q   <= BIST_IDLE;
               running_q <= 1'b0;
-              done_q    <= 1'b1;
             end else begin
               partition_q <= partition_q + 1'b1;
             end
           end
         end
       endcase
+
+      if (start_delay_q[1]) begin
+        result_q <= '0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status levels
+  // --------------------------------------------------------------------------
+  // Running and done cross to tck through separate synchronizers, and done
+  // qualifies the fail flags there. Done therefore rises two cycles after running
+  // falls and the last flags are written, and falls two cycles before running
+  // rises and the flags clear. Nothing else changes while done is 1.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      start_delay_q    <= '0;
+      finish_delay_q   <= '0;
+      status_running_q <= 1'b0;
+      done_q           <= 1'b0;
+    end else begin
+      start_delay_q  <= {start_delay_q[0], start};
+      finish_delay_q <= {finish_delay_q[0], collect_last};
+
+      if (start) begin
+        done_q <= 1'b0;
+      end else if (finish_delay_q[1]) begin
+        done_q <= 1'b1;
+      end
+
+      if (start_delay_q[1]) begin
+        status_running_q <= 1'b1;
+      end else if (collect_last) begin
+        status_running_q <= 1'b0;
+      end
     end
   end
 
   assign finish            = collect_last;
-  assign running           = running_q;
+  assign active            = running_q;
+  assign running           = status_running_q;
   assign done              = done_q;
   assign result            = result_q;
 

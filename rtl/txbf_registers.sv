@@ -37,6 +37,7 @@ module txbf_registers
   input  logic        bist_start_allowed,
   input  logic        bist_start,
   input  logic        bist_finish,
+  input  logic        bist_active,
   input  logic        bist_running,
   input  logic        bist_done,
   input  logic [19:0] bist_result,
@@ -132,7 +133,7 @@ module txbf_registers
   assign decode_register     = (state_q == ACCESS_DECODE) && register_window;
   assign decode_memory       = (state_q == ACCESS_DECODE) && (wave_window || line_window);
   assign decode_wave_write   = decode_memory && wave_window && write_q;
-  assign decode_memory_error = bist_running
+  assign decode_memory_error = bist_active
                             || (wave_window && write_q && !sequencer_idle)
                             || (line_window && (line_table == 2'd3));
 

@@ -102,19 +102,38 @@ module txbf_tap
   end
 
   // --------------------------------------------------------------------------
-  // BIST status synchronizer
+  // BIST status crossing
   // --------------------------------------------------------------------------
-  logic [21:0] bist_status_sync;
+  // The core holds the fail flags from two clk edges before done rises until
+  // two edges after it falls, so flags taken while the synchronized done is
+  // still 0 are final once it reads 1. They are held while it reads 1 and
+  // read as 0 while it reads 0.
+  logic        bist_running_sync;
+  logic        bist_done_sync;
+  logic [19:0] bist_result_q;
+  logic [21:0] bist_status_captured;
 
   txbf_sync #(
-    .WIDTH       (22),
+    .WIDTH       (2),
     .RESET_VALUE (1'b0)
   ) u_bist_status_sync (
     .clk     (tck),
     .reset_n (reset_n),
-    .d       (bist_status),
-    .q       (bist_status_sync)
+    .d       (bist_status[1:0]),
+    .q       ({bist_done_sync, bist_running_sync})
   );
+
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_result_q <= '0;
+    end else if (!bist_done_sync) begin
+      bist_result_q <= bist_status[21:2];
+    end
+  end
+
+  assign bist_status_captured = {bist_done_sync ? bist_result_q : 20'd0,
+                                 bist_done_sync,
+                                 bist_running_sync};
 
   // --------------------------------------------------------------------------
   // Data registers
@@ -148,7 +167,7 @@ module txbf_tap
       if (select_idcode) begin
         dr_shift_q <= IDCODE_VALUE;
       end else if (select_status) begin
-        dr_shift_q <= {10'd0, bist_status_sync};
+        dr_shift_q <= {10'd0, bist_status_captured};
       end else if (select_control) begin
         dr_shift_q <= {31'd0, bist_start_level_q};
       end else begin

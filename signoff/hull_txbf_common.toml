@@ -198,8 +198,14 @@ reason = "the TAP's BIST start level enters a two-flop synchronizer in the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bist_controller.running", "u_bist_controller.done", "u_bist_controller.result"]
-reason = "BIST running, done and fail flags are levels that enter two-flop synchronizers in the TAP"
+from   = ["u_bist_controller.running", "u_bist_controller.done"]
+reason = "BIST running and done are levels that enter two-flop synchronizers in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist_controller.result"]
+to     = ["u_tap.*"]
+reason = "the fail flags are held steady from two clk edges before done rises until two edges after it falls, and the TAP loads them only while its synchronized done reads 0 and shows them only while it reads 1"
 
 # A partition is a hardened block here, so its own reset synchronizer is
 # judged at its level and only its pin is seen at this one.
