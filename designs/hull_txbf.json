@@ -50,6 +50,7 @@
       "+test=extremes",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=apb_reset_sweep",
       "+test=short_reset",
       "+test=tap",
       "+test=line_spacing",

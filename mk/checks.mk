@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Reset, scan shift and supply tap checks
+# Reset, scan shift, BIST order and supply tap checks
 # ==============================================================================
 
 CHECKS_DIR     = build/checks
@@ -144,6 +144,30 @@ scan-sim-self-test:
 	$(call scan_build,$(SCAN_CUT))
 	grep '^chain' $(SCAN_DIR)/scan_chains.txt | grep -v traced || true
 	$(call scan_expect_failure,,cut)
+
+# ------------------------------------------------------------------------------
+# BIST status order (Verilator, RTL only)
+# ------------------------------------------------------------------------------
+# The run reads the BIST controller's levels and forces a fail into a macro of
+# partition 3, so it stays out of the port-only bench that sign-off runs.
+BIST_ORDER_DIR  = $(CHECKS_DIR)/bist_order
+BIST_ORDER_JOBS = 4
+
+.PHONY: bist-order
+bist-order:
+	rm -rf $(BIST_ORDER_DIR)
+	mkdir -p $(BIST_ORDER_DIR)
+	verilator --binary --timing -j $(BIST_ORDER_JOBS) --threads 1 -DFUNCTIONAL \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module bist_order_tb -Mdir $(BIST_ORDER_DIR)/obj -o bist_order \
+	  $(CHECKS_RTL) $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHECKS_SRAM).v \
+	  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  tb/models/sg13g2_slgcp_1.v tb/bist_order_tb.sv > $(BIST_ORDER_DIR)/build.log 2>&1 || \
+	  { tail -n 40 $(BIST_ORDER_DIR)/build.log; echo "BIST ORDER FAIL: no build"; exit 1; }
+	$(BIST_ORDER_DIR)/obj/bist_order > $(BIST_ORDER_DIR)/bist_order.log 2>&1; \
+	status=$$?; cat $(BIST_ORDER_DIR)/bist_order.log; \
+	test $$status -eq 0 && grep -qx 'BIST ORDER PASS' $(BIST_ORDER_DIR)/bist_order.log || \
+	  { grep -q '^BIST ORDER FAIL' $(BIST_ORDER_DIR)/bist_order.log || \
+	    echo "BIST ORDER FAIL: exit status $$status and no verdict"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Supply tap corridors

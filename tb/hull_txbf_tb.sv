@@ -67,6 +67,11 @@ module hull_txbf_tb;
   localparam int          MAX_PRINTED_FAILS    = 40;
   localparam int          SPACING_SWEEP        = 24;
 
+  // Clocks of apb_reset_sweep, with each pclk edge 28 ns before the next clk edge at the start
+  localparam realtime     SWEEP_CLK_PERIOD     = 40.0;
+  localparam realtime     SWEEP_PCLK_PERIOD    = 40.002;
+  localparam realtime     SWEEP_PCLK_OFFSET    = 15.1;
+
   // Strobe alternation is judged from the cycle of the fourth edge after rst_n rises against the one before,
   // the first cycle after the core has left reset
   localparam int          STROBE_FROM_RELEASE  = 4;
@@ -135,10 +140,14 @@ module hull_txbf_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  realtime clk_period = 7.407;
+  // The run's selection sets the periods before the clocks start
+  realtime clk_period  = 7.407;
+  realtime pclk_period = PCLK_PERIOD;
+  realtime pclk_offset = PCLK_OFFSET;
+  bit      clocks_set  = 1'b0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", clk_period));
+    wait (clocks_set);
     #(CLK_OFFSET);
     forever begin
       clk = 1'b1;
@@ -149,16 +158,18 @@ module hull_txbf_tb;
   end
 
   initial begin
-    #(PCLK_OFFSET);
+    wait (clocks_set);
+    #(pclk_offset);
     forever begin
       pclk = 1'b1;
-      #(PCLK_PERIOD / 2.0);
+      #(pclk_period / 2.0);
       pclk = 1'b0;
-      #(PCLK_PERIOD / 2.0);
+      #(pclk_period / 2.0);
     end
   end
 
   initial begin
+    wait (clocks_set);
     #(TCK_OFFSET);
     forever begin
       tck = 1'b1;
@@ -1456,7 +1467,7 @@ module hull_txbf_tb;
     repeat (4)
       @(posedge tck);
     @(negedge pclk);
-    #(PCLK_PERIOD / 8.0);
+    #(pclk_period / 8.0);
     presetn = 1'b1;
     @(negedge tck);
     #(TCK_PERIOD / 8.0);
@@ -2037,6 +2048,107 @@ module hull_txbf_tb;
     for (int i = 0; i < 3; i++)
       short_apb_reset(i, table_address(i, 2, spare, 1), $sformatf("apb_reset: short presetn %0d", i));
     check_line(spare);
+  endtask
+
+  // ==========================================================================
+  // Run: apb_reset_sweep
+  // ==========================================================================
+  localparam int          SWEEP_EDGES          = 10;
+  localparam int          SWEEP_OFFSETS        = 16;
+  localparam realtime     SWEEP_FIRST_OFFSET   = 0.1;
+  localparam realtime     SWEEP_LAST_OFFSET    = 3.0;
+  localparam realtime     SWEEP_PULSE          = 7.0;
+  localparam int          SWEEP_IDLE_CYCLES    = 8;
+  localparam int          SWEEP_LENGTH         = 32'h37C;
+
+  // A BURST_LENGTH read starts after an idle bus, so the request rises at the edge that ends its setup
+  // phase. presetn falls 'offset' after the given clk edge counted from that pclk edge, and an ID read
+  // follows with its setup phase ending at the second rising pclk edge after presetn rises.
+  task automatic swept_apb_reset(input int clk_edges, input realtime offset, input string what,
+                                 output bit cut, output bit failed);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          id;
+    int          errors_before;
+    longint      edge_after_reset;
+
+    errors_before = error_count;
+    repeat (SWEEP_IDLE_CYCLES)
+      @(posedge pclk);
+
+    id = apb_transfer_id;
+    fork
+      apb_transfer(1'b0, ADDRESS_BURST_LENGTH, '0, rdata, error, aborted);
+      begin
+        wait (apb_transfer_id != id);
+        @(posedge pclk);
+        repeat (clk_edges)
+          @(posedge clk);
+        #(offset);
+        presetn = 1'b0;
+        #(SWEEP_PULSE);
+        presetn = 1'b1;
+        @(posedge pclk);
+        #(APB_DRIVE);
+        edge_after_reset = pclk_cycle;
+      end
+    join
+
+    // A read that ended before presetn fell is a normal transfer, and a cut one may have any outcome
+    cut = aborted;
+    if (!aborted) begin
+      check(!error, $sformatf("%s: BURST_LENGTH read ended with apb_pslverr before presetn fell", what));
+      check_value($sformatf("%s: BURST_LENGTH read that ended before presetn fell", what), rdata, SWEEP_LENGTH);
+    end
+
+    apb_idle_at = $realtime;
+    apb_expect(ADDRESS_ID, ID_VALUE, '1, $sformatf("%s: ID read set up at the second pclk edge", what));
+    check(apb_setup_edge == edge_after_reset + 1,
+          $sformatf("%s: ID read set up at pclk edge %0d, not %0d", what, apb_setup_edge, edge_after_reset + 1));
+    failed = (error_count != errors_before);
+  endtask
+
+  task automatic run_apb_reset_sweep();
+    realtime offset;
+    bit      cut;
+    bit      failed;
+    int      cut_rounds;
+    int      failed_rounds;
+    string   what;
+
+    load_case("basic");
+    bring_up();
+
+    /*verilator unroll_disable*/
+    for (int mode = 1; mode >= 0; mode--) begin
+      drive_point();
+      test_mode = 1'(mode);
+      set_burst_length(SWEEP_LENGTH);
+
+      cut_rounds    = 0;
+      failed_rounds = 0;
+      /*verilator unroll_disable*/
+      for (int edge_number = 1; edge_number <= SWEEP_EDGES; edge_number++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < SWEEP_OFFSETS; i++) begin
+          offset = SWEEP_FIRST_OFFSET + i * (SWEEP_LAST_OFFSET - SWEEP_FIRST_OFFSET) / (SWEEP_OFFSETS - 1);
+          what   = $sformatf("apb_reset_sweep: test_mode %0d, presetn %0.2f ns after clk edge %0d",
+                             mode, offset, edge_number);
+          swept_apb_reset(edge_number, offset, what, cut, failed);
+          if (cut)
+            cut_rounds++;
+          if (failed)
+            failed_rounds++;
+        end
+      end
+      note($sformatf("apb_reset_sweep: test_mode %0d, %0d of %0d rounds failed, %0d reads cut",
+                     mode, failed_rounds, SWEEP_EDGES * SWEEP_OFFSETS, cut_rounds));
+    end
+
+    drive_point();
+    test_mode = 1'b0;
+    apb_expect(ADDRESS_BURST_LENGTH, SWEEP_LENGTH, '1, "apb_reset_sweep: BURST_LENGTH after the sweep");
   endtask
 
   // ==========================================================================
@@ -3071,12 +3183,19 @@ module hull_txbf_tb;
       wave_known[i] = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("RUN test=%s period_ns=%0.3f", test_name, clk_period);
-    if (!(test_name inside {"workload", "extremes", "core_reset", "apb_reset", "short_reset", "tap",
-                            "line_spacing", "bist_apb", "bist_tap", "registers", "test_mode"})) begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if (test_name == "apb_reset_sweep") begin
+      clk_period  = SWEEP_CLK_PERIOD;
+      pclk_period = SWEEP_PCLK_PERIOD;
+      pclk_offset = SWEEP_PCLK_OFFSET;
+    end
+    $display("RUN test=%s period_ns=%0.3f pclk_period_ns=%0.3f", test_name, clk_period, pclk_period);
+    if (!(test_name inside {"workload", "extremes", "core_reset", "apb_reset", "apb_reset_sweep", "short_reset",
+                            "tap", "line_spacing", "bist_apb", "bist_tap", "registers", "test_mode"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
+    clocks_set    = 1'b1;
     tests_started = 1'b1;
   end
 
@@ -3114,6 +3233,14 @@ module hull_txbf_tb;
     wait (tests_started);
     if (test_name == "apb_reset") begin
       run_apb_reset();
+      end_run();
+    end
+  end
+
+  initial begin : apb_reset_sweep_process
+    wait (tests_started);
+    if (test_name == "apb_reset_sweep") begin
+      run_apb_reset_sweep();
       end_run();
     end
   end
