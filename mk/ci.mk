@@ -18,8 +18,8 @@ CI_MAKEFILE = $(firstword $(MAKEFILE_LIST))
 
 # The bench and the flow run side by side: the bench's build is the longest
 # single step, and the two together stay within the machine's memory.
-CI_BENCH_LANE = model elaboration xcheck xcheck_self_test bist_order antenna_self_test taps_check_self_test signoff_top \
-                design_part
+CI_BENCH_LANE = model elaboration xcheck xcheck_self_test bist_order sram_lead_self_test antenna_self_test \
+                taps_check_self_test signoff_top design_part
 CI_FLOW_LANE  = part_place early_part floorplan floorplan_self_test top_synth early_top
 CI_STEPS      = $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 
@@ -96,6 +96,10 @@ ci_xcheck_self_test:
 .PHONY: ci_bist_order
 ci_bist_order:
 	$(MAKE) --no-print-directory bist-order
+
+.PHONY: ci_sram_lead_self_test
+ci_sram_lead_self_test:
+	$(MAKE) --no-print-directory sram-lead-self-test
 
 .PHONY: ci_antenna_self_test
 ci_antenna_self_test:

@@ -212,7 +212,9 @@ FLAT_RUN       = $(CHECK_MAKE) flat_timing FLAT_FROM=signoff FLAT_PARASITICS=spe
                  FLAT_CLOCKS=propagated
 
 # Step $(1) runs command $(2) into its log and records its result. Each step
-# is a recipe line of its own, so that 'make -n' starts no sign-off run.
+# is a recipe line of its own, so that 'make -n' starts no sign-off run. The
+# two top databases are signed off side by side, which saves about an hour,
+# and only after the partition, whose whole run the top's levels check reads.
 signoff_step = echo "==== $(1)"; if ( $(2) ) > $(SIGNOFF_ALL_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; tail -n 12 $(SIGNOFF_ALL_DIR)/$(1).log; printf '%-16s %s\n' $(1) $$result >> $(SIGNOFF_ALL_DIR)/summary.txt
 
 # Sign-off of level $(1), which passes on its verdict line alone. A release
@@ -226,8 +228,9 @@ signoff_all:
 	mkdir -p $(SIGNOFF_ALL_DIR)
 	rm -f $(SIGNOFF_ALL_DIR)/summary.txt
 	$(call signoff_step,txbf_part,$(call signoff_level,txbf_part))
-	$(call signoff_step,hull_txbf,$(call signoff_level,hull_txbf))
-	$(call signoff_step,hull_txbf_taps,$(call signoff_level,hull_txbf_taps))
+	{ $(call signoff_step,hull_txbf,$(call signoff_level,hull_txbf)); } & \
+	{ $(call signoff_step,hull_txbf_taps,$(call signoff_level,hull_txbf_taps)); } & \
+	wait
 	$(call signoff_step,xcheck,$(CHECK_MAKE) xcheck NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,scan_sim,$(CHECK_MAKE) scan-sim NETLIST="$(CHECKS_FINAL)")
 	$(call signoff_step,netlist_sim,$(CHECK_MAKE) netlist-sim NETLIST="$(CHECKS_FINAL)")
@@ -235,6 +238,8 @@ signoff_all:
 	$(call signoff_step,taps_check,$(CHECK_MAKE) taps-check)
 	$(call signoff_step,supply_tm1,$(CHECK_MAKE) supply-tm1)
 	$(call signoff_step,mutant_proofs,$(CHECK_MAKE) mutant-proofs)
+	$(call signoff_step,bist_order,$(CHECK_MAKE) bist-order)
+	$(call signoff_step,sram_lead,$(CHECK_MAKE) sram-lead-check)
 	$(call signoff_step,tm2_spacing,$(CHECK_MAKE) tm2-spacing)
 	$(call signoff_step,floorplan_part,$(FLOORPLAN_PART))
 	$(call signoff_step,floorplan_top,$(FLOORPLAN_TOP))
