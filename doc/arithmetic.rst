@@ -62,7 +62,7 @@ arithmetic of sections 3 and 4.
    * - loop input
      - u[k]
      - 17
-     - signed, -32640 to 32638
+     - signed, -32640 to 32639
    * - code
      - v[k]
      - 3
@@ -249,10 +249,10 @@ including with every state at a bound.
      - Range
    * - q (``LOOP_QUANT_WIDTH``)
      - 21
-     - -556928 to 556925
+     - -556928 to 556926
    * - e (``LOOP_ERROR_WIDTH``)
      - 18
-     - -98176 to 98174
+     - -98176 to 98175
    * - unsaturated sum s_i (``LOOP_SUM_WIDTH``)
      - 22
      - at most 1539456 in magnitude

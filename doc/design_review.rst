@@ -171,8 +171,10 @@ check that ran and still fails.
        could complete a new one.
      - serious
      - The core's busy level is synchronized to ``pclk``, and after
-       ``presetn`` the bridge waits for busy and acknowledge both low.
-     - bench ``+test=apb_reset``
+       ``presetn`` the bridge waits for busy and acknowledge both low in
+       status taken from its sixth ``pclk`` edge after reset, which covers a
+       request that the core sampled before ``presetn`` cut it.
+     - bench ``+test=apb_reset``, ``+test=apb_reset_sweep``
    * - S5
      - A core reset shorter than a ``pclk`` period could pass unseen by the
        bridge and leave a waiting transfer hung.

@@ -735,9 +735,12 @@ section 8.
      - TAP, to Test-Logic-Reset with the BIST_CONTROL level cleared
      - the core sees the level fall, which neither starts nor stops BIST
 
-``rst_n`` must stay low across at least one rising edge of ``clk``. The
-partitions and the top may leave reset one cycle apart, which no load can
-see, since no line command is accepted before software sets TABLES_VALID.
+``rst_n`` must stay low for at least three ``clk`` periods. The reset
+synchronizer of the top and that of each partition must each sample it low at
+their own clock edge, and their paths from the pin are bounded only like a
+crossing (section 5.2). The partitions and the top may leave reset one cycle
+apart, which no load can see, since no line command is accepted before
+software sets TABLES_VALID.
 ``presetn`` may be shorter than one ``pclk`` period. The TAP ignores ``tms``
 at the first two rising edges of ``tck`` after ``trst_n`` rises.
 

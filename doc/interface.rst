@@ -326,7 +326,7 @@ listed below. Local element j of partition p is element 8p + j of the block.
      - 1
      - ``clk``
      - shadows loaded, words 0 and 1 of every element prefetched, and no
-       element counting or bursting
+       element counting or selecting samples
    * - ``rb_in``
      - in
      - 33
@@ -362,10 +362,10 @@ therefore visit the partitions in turn, partition 0 first.
 ------------
 
 A trigger is a rising edge of ``trig``: it is sampled 0 at one rising edge of
-``clk`` and 1 at the next. After a core reset a trigger needs ``trig`` sampled
-0 first, so a level held high through the reset is not a trigger. A line
-command is every cycle in which ``line_valid`` is sampled high, and
-``line_index`` is sampled with it. ``line_ready`` is registered.
+``clk`` and 1 at the next. A level held high through a core reset is not a
+trigger (section 8.1). A line command is every cycle in which ``line_valid``
+is sampled high, and ``line_index`` is sampled with it. ``line_ready`` is
+registered.
 
 The sequencer's rules (which requests are accepted, held or ignored) are given
 in plan.rst, section 5. This section gives their timing at the ports.
@@ -395,6 +395,11 @@ edge t0 samples a trigger, and D is an element's coarse delay.
      - ``line_ready`` low
    * - t0 + 12 + 2D + 2k
      - code k of the element driven on ``pulse_code`` (section 4)
+   * - t\ :sub:`last` - 5 to t\ :sub:`last` - 2
+     - The burst ends for the sequencer at one of these edges, set by the
+       line's delays and length. A line command sampled before that edge is
+       held pending, one sampled at it is loaded instead of the current line,
+       and a later one is ignored and counted until ``line_ready`` rises.
    * - t\ :sub:`last` + T\ :sub:`reload`
      - ``line_ready`` high after the load that follows the burst
 
@@ -448,11 +453,11 @@ driven from edge t0 + 12 + 2D + 2k, for k = 0 to L.
 codes may change, and low in the other cycle. From edge t0 + 2 on it is high in
 the cycles that start at the edges t0 + 2m (m = 1, 2, ...), inside and outside
 bursts, until the next accepted trigger. These include every edge
-t0 + 12 + 2m. Between the release of the core reset and the first trigger it is
-high in every other cycle, at a phase set by the reset release. Where a trigger
-changes the phase, the strobe is high in two consecutive cycles once, while
-every code is 0. A pulser can therefore take the codes at the end of
-every strobe cycle.
+t0 + 12 + 2m. Between a core reset and the first trigger it is high in every
+other cycle, first high in the cycle that starts at the rising edge after the
+one at which the core leaves reset. Where a trigger changes the phase, the
+strobe is high in two consecutive cycles once, while every code is 0. A pulser
+can therefore take the codes at the end of every strobe cycle.
 
 While the core is in reset and while ``test_mode`` is 1, every code is 0 and
 ``pulse_strobe`` is low.
@@ -540,8 +545,8 @@ without error and changes nothing. The registers are listed below.
      - RO
      - 0x00000000
      - bit 5p + m: fail flag of macro m of partition p (m: 0 to 2 line tables
-       0 to 2, 3 and 4 waveform copies 0 and 1), cleared when BIST starts
-       and loaded when it ends
+       0 to 2, 3 and 4 waveform copies 0 and 1), cleared at the second
+       rising edge of ``clk`` after BIST starts and loaded when it ends
 
 The fields of STATUS are listed below.
 
@@ -560,7 +565,8 @@ The fields of STATUS are listed below.
      - a load is in progress
    * - 2
      - RUNNING
-     - a burst runs, from its accepted trigger to the end of the burst
+     - a burst runs, from its accepted trigger until it ends for the
+       sequencer (section 3.2)
    * - 3
      - PENDING
      - a line command is held pending
@@ -695,7 +701,8 @@ other code selects BYPASS.
      - BIST_STATUS
      - 22
      - Capture-DR loads bit 0 BIST running, bit 1 BIST done, bits 21:2
-       BIST_RESULT. Update-DR has no effect.
+       BIST_RESULT while done reads 1 and 0 while it reads 0. Update-DR has
+       no effect.
    * - 0xF
      - BYPASS
      - 1
@@ -727,16 +734,21 @@ The BIST_CONTROL level reaches the core through a two-flop synchronizer. The
 core starts BIST at a rising edge of the synchronized level, if BIST may start
 (section 7) and the level has been seen low since the core's reset ended. A
 start that is refused leaves the level high, so the TAP must write 0 and then
-1 to try again. BIST_STATUS reaches ``tck`` through two-flop synchronizers, so
-the rising edge of ``tck`` that ends Capture-DR loads the levels that the core
-held at the rising edge two before it. ``tdo`` is 0 outside the Shift-IR and
-Shift-DR states. The TAP is not on a scan chain.
+1 to try again. Running and done reach ``tck`` through two-flop synchronizers,
+so the rising edge of ``tck`` that ends Capture-DR loads the levels that the
+core held at the rising edge two before it. The core holds the fail flags
+steady from two ``clk`` edges before done rises until two edges after it
+falls, and the TAP takes them only while its synchronized done reads 0. A
+capture that reads done 1 therefore reads running 0 and the final flags of
+the run. ``tdo`` is 0 outside the Shift-IR and Shift-DR states. The TAP is not
+on a scan chain.
 
 A BIST run that starts with no APB memory access in progress lasts exactly
 25,681 ``clk`` cycles, whether the APB or the TAP started it. The start takes
-effect at a rising edge of ``clk``, at which ``line_ready`` falls if a line is
-loaded. BIST_RUNNING falls and BIST_DONE rises at the 25,681st rising edge
-after it, in STATUS and in BIST_STATUS alike.
+effect at a rising edge of ``clk``, at which ``line_ready`` and BIST_DONE fall.
+BIST_RUNNING rises at the second rising edge after the start and falls at the
+25,681st, and BIST_DONE rises at the 25,683rd, in STATUS and in BIST_STATUS
+alike. A new start is accepted from the edge after BIST_DONE rises.
 
 
 7 Concurrent Requests
@@ -775,7 +787,8 @@ may occur, because the requests arrive through an asynchronous crossing.
        load.
    * - line command during a load or while one is pending
      - Ignored and counted in CMD_DROP.
-   * - line command during a burst
+   * - line command during a burst, sampled before the burst ends for the
+       sequencer (section 3.2)
      - Held pending (STATUS bit 3) and loaded when the burst ends.
        ``line_ready`` rises when that load is complete.
    * - line command while a waveform write is in progress
@@ -796,8 +809,9 @@ may occur, because the requests arrive through an asynchronous crossing.
      - Refused. An APB start ends with ``apb_pslverr``, and a TAP start has no
        effect.
    * - TAP BIST start during an APB memory access
-     - BIST starts. The access completes normally before the march begins,
-       and later memory window accesses end with ``apb_pslverr``.
+     - BIST starts. An access that the core has taken before the start
+       completes normally before the march begins, and one that it takes
+       later ends with ``apb_pslverr`` (order free).
    * - BIST start and a trigger or line command that arrive together
      - Order free: either BIST starts and the trigger or command is ignored
        and counted, or the trigger or command is accepted and the start is
@@ -826,7 +840,7 @@ Each of ``rst_n``, ``presetn`` and ``trst_n`` is asserted asynchronously and
 released through a two-flop synchronizer in its own domain, so a domain leaves
 reset at the second rising edge of its clock after its reset pin rises. Every
 clock must run during and after its reset. A core reset must hold ``rst_n`` low
-across at least one rising edge of ``clk``. The reset of each domain alone is
+for at least three ``clk`` periods. The reset of each domain alone is
 specified below, together with accesses during the reset and just after it.
 
 8.1 Core Reset
@@ -843,18 +857,19 @@ The APB bridge keeps a core-in-reset flag. It is set asynchronously when
 ``rst_n`` falls and cleared at the second rising edge of ``pclk`` after
 ``rst_n`` rises, so every core reset is seen for at least one ``pclk`` edge.
 While the flag is set, every transfer ends with ``apb_pslverr`` in its first
-access cycle. A transfer that was already waiting for the core when ``rst_n``
-fell ends with ``apb_pslverr`` at the next ``pclk`` edge. A transfer that ends
-this way may have been performed, and a waveform write may have reached only
-some copies. A transfer that starts in the first ``pclk`` cycle after ``rst_n``
-rises ends with ``apb_pslverr``. The core takes a request only after it has
-seen the request low since its reset ended, so an old request is never
-performed late.
+access cycle. For a transfer that was already waiting for the core when
+``rst_n`` fell, ``apb_pready`` and ``apb_pslverr`` rise at the next rising edge
+of ``pclk``. A transfer that ends this way may have been performed, and a
+waveform write may have reached only some copies. A transfer whose setup phase
+ends at the first or second rising edge of ``pclk`` after ``rst_n`` rises ends
+with ``apb_pslverr``. The core takes a request only after it has seen the
+request low since its reset ended, so an old request is never performed late.
 
-Triggers and line commands sampled during the reset and before the core leaves
-it are ignored and not counted, because the counters are held at 0. After that
-they follow the normal rules. Line commands are ignored and counted while
-TABLES_VALID is 0, and triggers while ``line_ready`` is 0.
+Samples of ``trig``, ``line_valid`` and ``line_index`` taken at or before the
+edge at which the core leaves reset are ignored and not counted, so a trigger
+needs ``trig`` sampled 0 at a later edge. Later samples follow the normal
+rules, so line commands are ignored and counted while TABLES_VALID is 0, and
+triggers while ``line_ready`` is 0.
 
 The TAP is not reset. BIST_STATUS reads running, done and every fail flag as 0
 once the synchronizers have passed the reset. A BIST_CONTROL level that the
@@ -872,11 +887,17 @@ the core has already taken it, the core completes it, and a write is
 performed in full. If not, it is not performed. The master cannot tell which,
 and must treat the transfer as unknown. After ``presetn`` rises, the bridge
 starts no request until it has seen the core's busy level and acknowledge both
-low. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises
+low in samples taken at the sixth rising edge of ``pclk`` after it leaves
+reset or later. Busy rises for a request that ``presetn`` cut after the core
+had sampled it within two ``clk`` cycles and the crossing delays, which that
+wait covers in every mode of plan.rst section 7. A transfer that starts in the first ``pclk`` cycle after ``presetn`` rises
 is held with ``apb_pready`` low until then, and completes normally.
 ``presetn`` may be shorter than one ``pclk`` period, so that no rising edge of
 ``pclk`` samples it low. Such a pulse has the same effect, and a transfer whose
 setup phase ends at the first rising edge after it is held in the same way.
+Where ``presetn`` and ``rst_n`` overlap, a transfer whose setup phase ends at
+the first or second rising edge of ``pclk`` after either rises is either
+served or ends with ``apb_pslverr``.
 
 8.3 JTAG Reset
 --------------

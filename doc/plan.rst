@@ -222,9 +222,10 @@ for every trigger.
 The sequencer keeps three facts: whether a line is loaded (its shadows filled
 and words 0 and 1 of every element prefetched), whether a burst runs, and
 whether a line command is pending. A burst runs from its accepted trigger until
-every element of every partition has sent its last code and is idle again.
-After a core reset nothing is loaded, no burst runs, no command is pending and
-``line_ready`` is 0.
+every element of every partition has selected its last sample. The last codes
+are then still in the pipeline and leave the block a few cycles later
+(interface.rst, section 3.2). After a core reset nothing is loaded, no burst
+runs, no command is pending and ``line_ready`` is 0.
 
 In normal operation a line command arrives while no burst runs. Its load is
 broadcast at once (``seq_load``), and ``line_ready`` rises when every partition
@@ -289,7 +290,8 @@ interface.rst.
    * - BIST start
      - otherwise
      - the line is unloaded, TABLES_VALID is cleared and BIST runs, with its
-       march held until any APB memory access in progress has completed
+       march held until any APB memory access that the core has taken has
+       completed
 
 A waveform write or a BIST run changes what a loaded line would play, so both
 unload it. Line commands are refused after BIST until software has reloaded the
@@ -425,9 +427,11 @@ TAP's BIST_CONTROL register, under the conditions of section 5. While it runs,
 ``line_ready`` is 0, triggers and line commands are ignored and counted, and
 APB accesses to the memory windows end with ``apb_pslverr``. At the end the
 controller reads the fail flags of the four partitions into BIST_RESULT and
-sets the done flag. The macros then hold the last background, and TABLES_VALID
-is clear. A core reset during BIST ends it, and the macros under test keep
-whatever the march had written.
+sets the done flag two cycles later, so that done qualifies the flags at the
+TAP (interface.rst, section 6). For each kind the solid background runs first, so the
+macros then hold the checkerboard with data 0 (bit i of word a is i[0] xor
+a[0]). TABLES_VALID is then clear. A core reset during BIST ends it, and the
+macros under test keep whatever the march had written.
 
 
 7 Clocks, Resets and Modes

@@ -213,10 +213,11 @@ changes nothing, so only the second response could be seen.
    one cannot displace another partition's response either.
 
 The proof fails with a bridge that ignores the core's busy level (scratch
-copy). With free clock periods or with ``test_mode`` = 1 it fails too,
-because a ``presetn`` pulse can then let the bridge start a transfer while
-the core still serves the one it cut (section 8). Only then could the second
-response be taken, and that case already fails without the mutant.
+copy). With the bridge of release 1.0 it failed too with free clock periods
+or with ``test_mode`` = 1, because a ``presetn`` pulse could then let the
+bridge start a transfer while the core still served the one it cut (section
+8). Only then could the second response be taken, and that case failed
+without the mutant.
 
 
 5 Reset Release in Test Mode (11)
@@ -322,33 +323,25 @@ proved the same kind of change equivalent for the output stage's ``aligned``
 at the top (mutant 14), but its proof of mutant 9 did not finish.
 
 
-8 Weakness Found: ``presetn`` Pulse in Test Mode
-================================================
+8 ``presetn`` Pulse in Test Mode
+================================
 
-The turnaround proof of section 4 first failed with ``test_mode`` = 1. A
-scratch copy of the testbench then cut 200 line-table reads with a 4 ns
-``presetn`` pulse 5.0 to 7.0 ns after the ``pclk`` edge that ends the setup
-phase, each followed by an ID read as in ``test_mode``. With
-``test_mode`` = 1, 16 of the 200 ID reads completed without ``apb_pslverr``
-and returned 0xFFFFFFFF, the line-table word. With ``test_mode`` = 0 all 200
-returned the ID, five of them with the same clock phase as a failing one.
+The turnaround proof of section 4 first failed with ``test_mode`` = 1, since
+a ``presetn`` pulse that falls after the core's request synchronizer has
+sampled a request cuts the bridge's request while the core still takes it
+two ``clk`` edges later. A bridge released at once read busy and acknowledge
+low in between and completed its next transfer with the cut transfer's
+response. The bridge now takes the core's status only from its sixth rising
+``pclk`` edge after reset (``rtl/txbf_apb_bridge.sv``), in every mode, which
+covers two ``clk`` periods and three crossing delays while five ``pclk``
+periods exceed them (hull-txbf Interfaces, section 8.2).
 
-Each failure had the first ``clk`` edge after the setup edge 5.2 to 6.8 ns
-after it and before the pulse fell, and every such transfer failed. The
-core's request synchronizer has then sampled the request, but the core takes
-it at the third ``clk`` edge, after the next ``pclk`` edge. The bridge,
-released at once in test mode, samples busy and acknowledge low there and
-raises the ID read's request. The core's ``ACCESS_ACKNOWLEDGE`` then waits
-for the request to fall, sees the new one high, and the bridge ends the ID
-read with the cut read's response. The ID read is never performed.
-hull-txbf Interfaces, section 8.2, has such a transfer held until the core is
-clear and completed normally. In functional mode the bridge leaves reset two
-``pclk`` edges after the pulse, after the core has taken the request.
-
-The ``test_mode`` run places its pulses 3 ns after that edge, or one or two
-edges later, and never meets the window. No run was added for it, because
-the mutants check needs every run to pass without a mutant. It stays open
-for a change of the bridge or of the specification's test mode rules.
+The bench run ``apb_reset_sweep`` places 7 ns pulses 0.1 to 3.0 ns after each
+of the first ten ``clk`` edges of a cut read, at ``clk`` 40.000 ns and
+``pclk`` 40.002 ns, 160 rounds with ``test_mode`` = 1 and 160 with 0. At
+commit 89a000d it failed 32 rounds with ``test_mode`` = 1 and none with 0. On
+the mended RTL it passes in both modes. The proof of section 4 was not run
+again with the mended bridge, and it still holds ``test_mode`` at 0.
 
 
 9 Not Done
