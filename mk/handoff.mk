@@ -212,15 +212,32 @@ FLAT_RUN       = $(CHECK_MAKE) flat_timing FLAT_FROM=signoff FLAT_PARASITICS=spe
                  FLAT_CLOCKS=propagated
 
 # Step $(1) runs command $(2) into its log and records its result. Each step
-# is a recipe line of its own, so that 'make -n' starts no sign-off run. The
-# two top databases are signed off side by side, which saves about an hour,
-# and only after the partition, whose whole run the top's levels check reads.
+# names no $(MAKE), so that 'make -n' starts no sign-off run. The two top
+# databases and the own checks run side by side, which saves over an hour,
+# after the partition, whose whole run the top's levels check reads. Flat
+# timing reads the sign-off runs' netlists and extraction, so it runs last.
 signoff_step = echo "==== $(1)"; if ( $(2) ) > $(SIGNOFF_ALL_DIR)/$(1).log 2>&1; then result=passed; else result=FAILED; fi; tail -n 12 $(SIGNOFF_ALL_DIR)/$(1).log; printf '%-16s %s\n' $(1) $$result >> $(SIGNOFF_ALL_DIR)/summary.txt
 
 # Sign-off of level $(1), which passes on its verdict line alone. A release
 # build gives SIGNOFF_FLAGS = --release.
 SIGNOFF_FLAGS ?=
 signoff_level = signoff run $(SIGNOFF_FLAGS) signoff/$(1).toml; tail -n 1 $(SIGNOFF_ALL_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
+
+# The own checks that read the final databases alone, one after another
+define own_checks
+$(call signoff_step,xcheck,$(CHECK_MAKE) xcheck NETLIST="$(CHECKS_FINAL)"); \
+$(call signoff_step,scan_sim,$(CHECK_MAKE) scan-sim NETLIST="$(CHECKS_FINAL)"); \
+$(call signoff_step,netlist_sim,$(CHECK_MAKE) netlist-sim NETLIST="$(CHECKS_FINAL)"); \
+$(call signoff_step,antenna_strict,$(CHECK_MAKE) antenna-strict); \
+$(call signoff_step,taps_check,$(CHECK_MAKE) taps-check); \
+$(call signoff_step,supply_tm1,$(CHECK_MAKE) supply-tm1); \
+$(call signoff_step,mutant_proofs,$(CHECK_MAKE) mutant-proofs); \
+$(call signoff_step,bist_order,$(CHECK_MAKE) bist-order); \
+$(call signoff_step,sram_lead,$(CHECK_MAKE) sram-lead-check); \
+$(call signoff_step,tm2_spacing,$(CHECK_MAKE) tm2-spacing); \
+$(call signoff_step,floorplan_part,$(FLOORPLAN_PART)); \
+$(call signoff_step,floorplan_top,$(FLOORPLAN_TOP))
+endef
 
 .PHONY: signoff_all
 signoff_all:
@@ -230,19 +247,8 @@ signoff_all:
 	$(call signoff_step,txbf_part,$(call signoff_level,txbf_part))
 	{ $(call signoff_step,hull_txbf,$(call signoff_level,hull_txbf)); } & \
 	{ $(call signoff_step,hull_txbf_taps,$(call signoff_level,hull_txbf_taps)); } & \
+	{ $(call own_checks); } & \
 	wait
-	$(call signoff_step,xcheck,$(CHECK_MAKE) xcheck NETLIST="$(CHECKS_FINAL)")
-	$(call signoff_step,scan_sim,$(CHECK_MAKE) scan-sim NETLIST="$(CHECKS_FINAL)")
-	$(call signoff_step,netlist_sim,$(CHECK_MAKE) netlist-sim NETLIST="$(CHECKS_FINAL)")
-	$(call signoff_step,antenna_strict,$(CHECK_MAKE) antenna-strict)
-	$(call signoff_step,taps_check,$(CHECK_MAKE) taps-check)
-	$(call signoff_step,supply_tm1,$(CHECK_MAKE) supply-tm1)
-	$(call signoff_step,mutant_proofs,$(CHECK_MAKE) mutant-proofs)
-	$(call signoff_step,bist_order,$(CHECK_MAKE) bist-order)
-	$(call signoff_step,sram_lead,$(CHECK_MAKE) sram-lead-check)
-	$(call signoff_step,tm2_spacing,$(CHECK_MAKE) tm2-spacing)
-	$(call signoff_step,floorplan_part,$(FLOORPLAN_PART))
-	$(call signoff_step,floorplan_top,$(FLOORPLAN_TOP))
 	$(call signoff_step,flat_timing,$(FLAT_RUN))
 	cat $(SIGNOFF_ALL_DIR)/summary.txt
 	! grep -q " FAILED$$" $(SIGNOFF_ALL_DIR)/summary.txt
