@@ -137,11 +137,12 @@ check that ran and still fails.
      - minor
      - SRAM clock lead on a branch of its own. The window derived from the
        macro's and the registers' Liberty is 0.88 to 3.4 ns at the slow
-       corner, and the tree builds 1.1 ns (plan.rst section 6.2).
-     - open. Part-15e was built to an earlier window of 0.5 to 1.0 ns and
-       leads by 0.69 ns on line table 1's worst input, which passes hold
-       in sign-off by +0.0068 ns (``runs/part_hold_lead.rst``). The next
-       rebuild of the partition builds the new window
+       corner, and the tree builds 1.1 ns from the earliest register that
+       drives each SRAM, within 1.0 to 1.5 ns (plan.rst section 6.2).
+     - ``make sram-lead-check`` on the tree stage of part-16, 1.079 to
+       1.227 ns, and ``signoff`` hold, with the SRAM input hold at +0.185 ns
+       slow and +0.147 ns fast after routing, where line table 1 leads by
+       0.958 ns in part-16e (``runs/lead_rebuild.rst``)
    * - S1
      - A line command during a burst loaded new delays and weights into the
        shadows that the running burst was using.

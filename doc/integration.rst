@@ -66,7 +66,7 @@ of the die. They are set by the floorplan scripts, not by a run.
 Every signal pin is a 0.30 x 1.00 um rectangle on Metal4 at the die edge, on
 a 0.48 um grid. The north edge holds 179 pins, the south edge 97, and the east
 and west edges none. The positions in this section and in section 1.3 are
-those of the final database of run top-20e.
+those of the final database of run top-21e, the same as in top-20e.
 
 The groups of the north edge are listed below from west to east. Within a
 group the pins follow the order given, and a chain's ``scan_in`` always stands
@@ -334,7 +334,7 @@ Peak load is the peak window of the testbench's workload run, from 272,384 to
 tables. The power at the slow corner and the current of each rail at 1.08 V
 are listed below. Each figure comes from sign-off's power check over that
 window on the final database of the run named. The top's check counts each
-partition with the power of part-15e, and the top's own cells are its total
+partition with the power of part-16e, and the top's own cells are its total
 less the four partitions.
 
 .. list-table::
@@ -346,26 +346,26 @@ less the four partitions.
      - Current per rail (mA)
      - Source
    * - one partition
-     - 57.35
+     - 57.40
      - 53.1
-     - part-15e
+     - part-16e
    * - top's own cells
-     - 5.1
-     - 4.7
-     - top-20e
+     - 5.2
+     - 4.8
+     - top-21e
    * - whole block, peak
-     - 234.5
+     - 234.8
      - 217
-     - top-20e
+     - top-21e
    * - whole block, 1.25 times peak
-     - 293
-     - 271
+     - 294
+     - 272
      - load of the IR limit
 
 The current of each tap at peak load is listed below, from sign-off's drop
-analysis of run top-20t, which feeds all ten taps at the same voltage. The
+analysis of run top-21t, which feeds all ten taps at the same voltage. The
 chip's grid must carry 1.25 times these figures to each pin. The widest need
-is 67.4 mA into ``VSS_tap4``, 4.2 um of TopMetal2 at the kit's limit of 16 mA
+is 67.5 mA into ``VSS_tap4``, 4.2 um of TopMetal2 at the kit's limit of 16 mA
 per um, against the pin's 20 um.
 
 .. list-table::
@@ -378,30 +378,30 @@ per um, against the pin's 20 um.
      - ``VDD_tap`` at 1.25 x
      - ``VSS_tap`` at 1.25 x
    * - 0
-     - 51.91
-     - 27.05
-     - 64.89
-     - 33.81
+     - 52.01
+     - 27.15
+     - 65.01
+     - 33.94
    * - 1
-     - 49.86
-     - 48.55
-     - 62.33
-     - 60.69
+     - 49.94
+     - 48.56
+     - 62.42
+     - 60.70
    * - 2
-     - 44.69
-     - 39.59
-     - 55.86
-     - 49.49
+     - 44.75
+     - 39.60
+     - 55.94
+     - 49.50
    * - 3
      - 40.65
-     - 48.03
+     - 48.09
      - 50.81
-     - 60.04
+     - 60.11
    * - 4
-     - 30.03
-     - 53.92
-     - 37.54
-     - 67.40
+     - 30.06
+     - 53.99
+     - 37.57
+     - 67.49
 
 The taps of a rail do not share the load evenly, since they stand at
 different distances from the loads. ``VSS_tap0`` lies at the strip's west
@@ -458,21 +458,21 @@ the partition's straps were widened.
      - 0.95%
      - part-14e
    * - partition, peak, 14 um straps
-     - 0.50%
+     - 0.52%
      - 0.53%
-     - part-15e
+     - part-16e
    * - top, peak, 5 um straps
      - 0.99%
      - 0.87%
      - top-18e2
    * - top, peak, 14 um straps
      - 0.55%
-     - 0.49%
-     - top-20e
+     - 0.50%
+     - top-21e
    * - top, peak, taps opened to the north edge
      - 0.69%
-     - 0.75%
-     - top-20t
+     - 0.76%
+     - top-21t
 
 The top's analysis feeds each partition through its supply pins, which are its
 TopMetal1 straps, from their north ends, so the top's figure counts the
@@ -480,7 +480,7 @@ partition's strap resistance once more. With 5 um straps both levels missed
 their share at peak. With 14 um straps each level stays within its share on
 both rails. The tap ECO feeds each rail at the north ends of its pins, and
 the cuts of the VDD row and the places of the taps add 0.14 points on VDD and
-0.26 on VSS (``runs/top_taps.rst``).
+0.26 on VSS in top-21t (``runs/top_taps.rst`` for top-20t).
 
 
 4 Clocks
@@ -563,44 +563,43 @@ below in ns, as the mean of the early and the late arrival.
      - 2.96
      - 1.89
      - 1.31
-     - top-20e sign-off
+     - top-21e sign-off
    * - ``clk`` port to the partitions' clock pins
-     - 1.06 to 1.13
-     - 0.68 to 0.74
-     - 0.47 to 0.52
-     - top-20e, OpenSTA
+     - 1.12 to 1.20
+     - 0.72 to 0.78
+     - 0.50 to 0.55
+     - top-21e, clock report
    * - partition clock pin to its registers, mean
-     - 1.74
-     - 1.12
-     - 0.77
-     - part-15e sign-off
+     - 1.78
+     - 1.14
+     - 0.79
+     - part-16e sign-off
    * - ``pclk`` port to its registers, mean
-     - 2.93
-     - 1.84
-     - 1.25
-     - top-20e sign-off
+     - 2.94
+     - 1.85
+     - 1.26
+     - top-21e sign-off
    * - ``tck`` port to its registers, mean
-     - 0.54
-     - 0.36
-     - 0.25
-     - top-20e sign-off
+     - 0.60
+     - 0.39
+     - 0.27
+     - top-21e sign-off
 
-The partition pin figures were measured in OpenSTA on the ECO database of
-top-20e with the flow's extraction and the timing models of part-15e. The
-skew figure of sign-off over the top's own registers is 0.19 ns (top-20e).
+The partition pin figures are the late arrivals of ``scripts/clock_report.tcl``
+on the ECO database of top-21e with the flow's extraction, less the latency of
+part-16e's timing views. The skew figure of sign-off over the top's own
+registers is 0.20 ns (top-21e).
 
 4.3 SRAM Clock Lead
 -------------------
 
 Inside each partition the SRAM clock pins are on a branch of their own,
-which leads the logic with the window of plan.rst, section 6.2. The tree of
-part-15e was built to the earlier window of 0.5 to 1.0 ns. On the ECO
-database of part-15e, measured in OpenSTA with the flow's extraction, the
-five SRAMs lead the mean register arrival by 0.88 to 1.05 ns at the slow
-corner and by 0.37 to 0.47 ns at the fast corner. The window applies to each
-register that drives an SRAM input, and there line table 1
-(``u_line_loader/g_table[1]``) has the least hold margin, +7 ps at the slow
-corner in sign-off (``runs/part_hold_lead.rst``). The lead is internal to the
+which leads the logic with the window of plan.rst, section 6.2. On the ECO
+database of part-16e, with the flow's extraction, the five SRAMs lead their
+earliest driving register by 0.958 to 1.254 ns at the slow corner and by 0.48
+to 0.56 ns at the fast corner (``scripts/clock_report.tcl``). Line table 1
+(``u_line_loader/g_table[1]``) has the least lead, and its input hold keeps
++0.185 ns at the slow corner (``runs/lead_rebuild.rst``). The lead is internal to the
 partition and does not change any port budget.
 
 
@@ -808,11 +807,11 @@ clock. The lengths are listed below.
      - 0
      - ``clk``
    * - 32
-     - 121
+     - 123
      - 2
      - ``clk``, ``pclk``
    * - 33
-     - 122
+     - 124
      - 2
      - ``clk``, ``pclk``
    * - 34
@@ -820,12 +819,12 @@ clock. The lengths are listed below.
      - 2
      - ``clk``, ``pclk``
    * - 35
-     - 122
+     - 125
      - 3
      - ``clk``, ``pclk``, ``tck``
 
-The chains hold 21,179 scan flops, 5,173 in each partition and 487 in the top.
-The lengths were counted on the final netlists of part-15e and top-20e by
+The chains hold 21,186 scan flops, 5,173 in each partition and 494 in the top.
+The lengths were counted on the final netlists of part-16e and top-21e by
 tracing each chain from ``scan_in`` through the scan input of each flop, the
 lockup latches and any buffers to its own ``scan_out``, with exactly one
 successor at every step. The count agrees with the top's stitching report,
@@ -842,7 +841,7 @@ BIST tests all 20 SRAMs with March C- on two backgrounds, at the ``clk``
 frequency in the ``func`` mode. It starts from an APB write of 1 to
 BIST_CONTROL (0x001C) or from a rising BIST_CONTROL level of the TAP, under
 the conditions of plan.rst, section 5. A run lasts 25,681 ``clk`` cycles,
-190 us at 135 MHz. The result is read from BIST_RESULT (0x0020) and STATUS by
+190 us at 135 MHz, and done rises two cycles after its end. The result is read from BIST_RESULT (0x0020) and STATUS by
 APB, or from the TAP's BIST_STATUS register.
 
 7.4 TAP
@@ -872,7 +871,8 @@ instructions of the RTL are listed below, and every other code selects BYPASS.
    * - 0x9
      - BIST_STATUS
      - 22
-     - bit 0 BIST running, bit 1 done, bits 21:2 BIST_RESULT
+     - bit 0 BIST running, bit 1 done, bits 21:2 BIST_RESULT while done
+       reads 1 and 0 otherwise
    * - 0xF
      - BYPASS
      - 1
@@ -935,15 +935,15 @@ each side and 18 um deep from the north edge, in which only the pin lies. On
 the final outline the obstructions are
 x = 4.80 to 7,065.60 um and y = 0 to 1,440.18 um on each layer, which leaves
 open only the 4.80 um between each end of the core and the die edge. The
-abstract of run top-20t is written by ``make views`` and was not read for
-these figures. They are derived from the outline of top-20e and from the
+abstract of run top-21t is written by ``make views`` and was not read for
+these figures. They are derived from the outline of top-21e and from the
 abstract that the flow's command wrote for top-18e2, whose obstructions took
 the same form on the earlier outline.
 
 The abstract carries no antenna values. Every input port of the top has an
-sg13g2_antennanp diode beside its first gate. Run top-20 adds 255 more, one
+sg13g2_antennanp diode beside its first gate. Run top-21 adds 255 more, one
 beside each further gate on the nets that reach the partitions' inputs, and
-the top's merged GDS of top-20e shows no marker under the strict antenna
+the top's merged GDS of top-21t shows no marker under the strict antenna
 deck. The chip's router cannot see those gates, so the chip's own antenna
 check must read the merged GDS.
 
@@ -955,9 +955,9 @@ The following was not checked, or rests on an estimate.
 
 * The chip's wires to the tap pins were not drawn or checked here. Inside
   the block each pin's corridor was checked by ``make taps-check``, and the
-  spacing of the wide TopMetal2 rows by ``make tm2-spacing``, on run top-20t.
+  spacing of the wide TopMetal2 rows by ``make tm2-spacing``, on run top-21t.
 * The pins of the top's own ports stand 0.96 or 1.44 um apart, against 2.88
-  or 3.36 um on the earlier outline of run top-18e2. Run top-20e routed them
+  or 3.36 um on the earlier outline of run top-18e2. Run top-21e routed them
   inside the block, and its routing and DRC passed in sign-off. The chip's
   wires to them were not checked.
 * The drop is static only. Dynamic drop was not judged, and current density

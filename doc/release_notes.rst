@@ -2,7 +2,85 @@
 hull-txbf Release Notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of hull-txbf was built and signed off at commit 3c91935. It
+rebuilds both levels from RTL with the SRAM clock lead of plan.rst section
+6.2 and two mended crossings of the top, and keeps the flow, the floorplans
+and the supply tap ECO of release 1.1.
+
+1.1 Changes
+-----------
+
+The changes of release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Change
+     - Why
+     - Runs and checks
+   * - SRAM clock lead built to 1.1 ns from the earliest register that
+       drives each SRAM, within 1.0 to 1.5 ns, with taps up to 1,300 um
+       away (``flow/common/sram_lead.tcl``)
+     - The tree stage measured the lead from the mean of all registers, and
+       line table 1's input hold kept +7 ps.
+     - part-16, ``make sram-lead-check``, ``signoff`` hold of part-16e
+   * - The APB bridge takes the core's status only from its sixth ``pclk``
+       edge after reset
+     - A ``presetn`` pulse in test mode let the next transfer end with the
+       response of a transfer that the core took after the cut.
+     - bench ``+test=apb_reset_sweep``
+   * - BIST done qualifies the fail flags at the TAP, with running, done
+       and the flags changing two ``clk`` edges apart
+     - A BIST_STATUS capture could read done with flags still clear.
+     - ``make bist-order``, ``signoff`` crossings
+   * - Document corrections of the burst end, the shortest core reset, APB
+       transfers and requests around resets, the memory contents after
+       BIST, the TAP start and the loop bounds
+     - The documents said something false or left it open.
+     - the RTL at commit 89a000d
+   * - Partition synthesis reads the partition's own files
+     - A change of the top's RTL rebuilt the partition from synthesis.
+     - the same netlist byte for byte
+   * - ``make signoff`` signs off the two top databases and runs the own
+       checks side by side
+     - The three sign-off runs one after another took about three hours.
+     - ``make signoff`` at commit 3c91935
+
+1.2 Runs
+--------
+
+The release rests on the runs listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - How it was made
+     - Result
+   * - part-16, part-16e, top-21, top-21e, top-21t
+     - ``make all NUM_CORES=8`` on a new machine from an empty build folder,
+       with the flow inputs of commit 3c91935
+     - 109 min, the partition's detailed routing without a violation
+   * - sign-off, record
+     - ``signoff run --record`` of ``txbf_part`` whole, and of the two tops
+       on their figure checks, committed in 3c91935
+     - figures in ``runs/signoff.csv``
+   * - sign-off, release
+     - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` at commit
+       3c91935 on the same checkout
+     - SIGNOFF PASS on ``txbf_part``, ``hull_txbf`` and ``hull_txbf_taps``
+       (30, 31 and 32 groups), all 16 steps passed in 108 min 25 s
+
+The figures of release 1.2 are in the README's table of targets and in
+``runs/lead_rebuild.rst``. Its open items are listed in the README's
+section 1.
+
+2 Release 1.1
 =============
 
 Release 1.1 of hull-txbf was built and signed off at commit ab67b09. Its
@@ -12,7 +90,7 @@ only. It changes the top by a
 metal-only ECO and leaves the RTL, the partition and the released top's
 flow as they were, so that ``make`` still builds part-15e and top-20e.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of release 1.1 are listed below.
@@ -59,7 +137,7 @@ The changes of release 1.1 are listed below.
      - The documents named a removal check of +7 ps that has +0.998 ns.
      - ``runs/part_hold_lead.rst``, plan.rst section 6.2
 
-1.2 Runs
+2.2 Runs
 --------
 
 The release rests on the runs listed below.
@@ -88,7 +166,7 @@ The release rests on the runs listed below.
        e57e6ce on the same checkout
      - 318 parts with their manifest, models within 28 ps of flat timing
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures that release 1.1 changes are listed below. All others are those
@@ -104,14 +182,14 @@ Mutants caught, partition              26/30, 18/20  28/30, 18/20
 Mutants caught, top                    26/30, 19/20  27/30, 19/20
 =====================================  ============  ============
 
-1.4 Open Items
+2.4 Open Items
 --------------
 
 The open items of release 1.1 are listed in the README's section 1. The
 hand-off set is not part of the ``make signoff`` run and was built after it
 from the signed-off databases (``runs/top_taps.rst``, section 5).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of hull-txbf is commit 28f2f20. It holds
@@ -120,7 +198,7 @@ hooks, the sign-off configurations with the specification's limits, and the
 documents. Both levels were built by ``make signoff`` from a clean checkout and
 give SIGNOFF PASS with ``signoff run --release``.
 
-3 Contents
+4 Contents
 ==========
 
 The release contains the files listed below. The built views and reports are
@@ -134,7 +212,7 @@ them from it.
    * - Part
      - Contents
    * - RTL
-     - ``rtl/``, SystemVerilog of both levels, frozen at commit 2e4f819
+     - ``rtl/``, SystemVerilog of both levels, last changed at commit 6021404
    * - Verification
      - ``tb/`` (top testbench), ``model/`` (bit-accurate model),
        ``tests/`` (reset, scan, netlist, elaboration and antenna checks)
@@ -155,7 +233,7 @@ them from it.
        timing and IR reports, flat timing and the netlist runs, with
        ``MANIFEST.txt``
 
-4 Runs
+5 Runs
 ======
 
 The release rests on the runs listed below. Their records are in ``runs/``.
@@ -191,7 +269,7 @@ The release rests on the runs listed below. Their records are in ``runs/``.
      - 315 files in ``build/views``, each traced to its run in
        ``MANIFEST.txt``
 
-5 Figures
+6 Figures
 =========
 
 The main figures of the release are listed below. The README's table holds
@@ -227,7 +305,7 @@ Flat timing of the top with all four partitions passed in all six sessions
 (+0.599 ns setup and +0.016 ns hold at the slow corner, +2.955 and +0.034 ns
 at the fast corner).
 
-6 Open Items
+7 Open Items
 ============
 
 The release is signed off. The items below stay open.
@@ -245,7 +323,7 @@ The release is signed off. The items below stay open.
   to 3.4 ns at the slow corner, and the next rebuild builds 1.1 ns.
 * Eleven mutants survive above the limits and have no further tests.
 
-7 Rebuilding
+8 Rebuilding
 ============
 
 The release is rebuilt from its checkout with the tools of the README's

@@ -26,7 +26,9 @@ are ``make signoff`` from a clean checkout of commit cb8e04f, top-18 and
 top-18e the input-port diodes of commit 31362e8, and top-18e2 the top's ECO
 hold margin of commit 1b26004. Run top-20t is the supply tap ECO of commit
 ab67b09 on top-20e, rebuilt with both levels from a clean checkout of
-commit 8416850. Runs part-15 to top-19e are ``make signoff``
+commit 8416850. Runs part-16 to top-21t are ``make all`` on a new machine
+with the flow of commit 3c91935, and their sign-off ``make signoff`` at that
+commit. Runs part-15 to top-19e are ``make signoff``
 from a clean checkout of commit 3e12c01, probe top-19p ran that commit's top
 to global route on the views of part-14e, and top-20 and top-20e are top-19
 routed again with the repeater diodes of commit e825f2e. The signoff
@@ -520,6 +522,46 @@ the detailed router's own.
      - 0
      - 0 (signoff drc)
      - 90%
+   * - `SRAM lead rebuild <lead_rebuild.rst>`_
+     - part-16
+     - txbf_part
+     - tree stage, global route
+     - +0.001 (global route)
+     - 0
+     - +0.060 (global route)
+     - 0
+     - --
+     - 51%
+   * - `SRAM lead rebuild <lead_rebuild.rst>`_
+     - part-16e
+     - txbf_part
+     - final, full signoff (PASS)
+     - +0.406 signoff, all modes
+     - 0
+     - +0.027 signoff, all modes
+     - 0
+     - 0 (signoff drc)
+     - 51%
+   * - `SRAM lead rebuild <lead_rebuild.rst>`_
+     - top-21e
+     - hull_txbf
+     - final, full signoff (PASS)
+     - +0.734 signoff, all modes
+     - 0
+     - +0.092 signoff, all modes
+     - 0
+     - 0 (signoff drc)
+     - 90%
+   * - `SRAM lead rebuild <lead_rebuild.rst>`_
+     - top-21t
+     - hull_txbf
+     - metal-only ECO of top-21e, full signoff (PASS)
+     - +0.734 signoff, all modes
+     - 0
+     - +0.092 signoff, all modes
+     - 0
+     - 0 (signoff drc)
+     - 90%
 
 The runs of ``signoff`` on the top's function checks are listed below. Run
 fn-1 used the bench of commit 53814cf, run fn-2 that of commit b0cb59f and
@@ -567,14 +609,14 @@ The pictures are drawn by ``make part_image`` and ``make top_image``
 keep-outs grey, supply straps light grey (TopMetal1) and pink (TopMetal2), taps
 green and signal pins red.
 
-The partition of run part-13 after routing:
+The partition of run part-16 after routing:
 
 .. image:: txbf_part_layout.png
 
 The global route of run part-10 (``make part_route_probe``) left no
 overflowing cell, so its congestion map has nothing to mark and is not kept.
 
-The top of run top-20 after routing:
+The top of run top-21 after routing:
 
 .. image:: hull_txbf_layout.png
 
@@ -585,4 +627,5 @@ Runs up to top-13 read partition views written from a tree stage before
 routing, so their figures are estimates. The top of runs top-16 to top-16f
 was built on the views of run part-13e2 and signed off with those of
 part-13e3. The top of runs top-17 to top-18e2 was built and signed off on the
-views of part-14e, and that of runs top-19 to top-20e on those of part-15e.
+views of part-14e, that of runs top-19 to top-20e on those of part-15e, and
+that of runs top-21 to top-21t on those of part-16e.
