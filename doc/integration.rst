@@ -252,16 +252,16 @@ pins are ``pg_pin`` groups on the rails ``VDD`` and ``VSS``.
 ``make arc_compare`` times each model in a one-instance wrapper and the flat
 netlist under the same port constraints, in mode ``func``, and fails on a
 port that differs by more than 0.040 ns. The largest differences of run
-top-20t, model less flat, are listed below.
+top-21t, model less flat, are listed below.
 
 =======  ==========================  ==========
 Corner   Port and check              Difference
 =======  ==========================  ==========
-slow     ``pulse_code[75]`` min      +0.028 ns
-slow     ``tdo`` max and min         +0.026 ns
-slow     ``tms`` setup               +0.023 ns
-typ      ``pulse_code[93]`` min      +0.016 ns
-fast     ``pulse_code[77]`` min      +0.008 ns
+slow     ``pulse_code[77]`` min      +0.027 ns
+slow     ``tdo`` max and min         +0.024 ns
+slow     ``tdi`` setup               +0.022 ns
+typ      ``tdo`` min                 +0.016 ns
+fast     ``tdi`` setup               +0.010 ns
 =======  ==========================  ==========
 
 The remaining difference sits at the clock ports. The chip's driver sees the

@@ -75,6 +75,10 @@ The release rests on the runs listed below.
        3c91935 on the same checkout
      - SIGNOFF PASS on ``txbf_part``, ``hull_txbf`` and ``hull_txbf_taps``
        (30, 31 and 32 groups), all 16 steps passed in 108 min 25 s
+   * - hand-off set
+     - ``make views`` and ``make arc_compare`` at commit de9b5f6 on the same
+       checkout
+     - 319 parts with their manifest, models within 27 ps of flat timing
 
 The figures of release 1.2 are in the README's table of targets and in
 ``runs/lead_rebuild.rst``. Its open items are listed in the README's

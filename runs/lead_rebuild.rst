@@ -207,7 +207,9 @@ The kit's standard cell Liberty of revision 0.1.4 was not run on part-16e,
 so the SRAM input hold with it is not known. The tree stage does not allow
 for the 0.2 ns by which extraction reads the register tree faster than its
 estimate, which left line table 1 below the window after routing. The
-hand-off set was built after the sign-off run, as section 7 says. The
+hand-off set was built after the sign-off run by ``make views`` (319 parts),
+and ``make arc_compare`` found the top's models within 27 ps of flat timing
+(slow ``pulse_code[77]`` min), in mode ``func`` only. The
 chip's wires to the supply taps were not drawn, and VSS keeps 0.044 points
 of margin to the 0.8% limit at the taps. The bench sweeps the ``presetn``
 pulses at one clock ratio only, and ``make bist-order`` shows the order of
