@@ -599,8 +599,8 @@ database of part-16e, with the flow's extraction, the five SRAMs lead their
 earliest driving register by 0.958 to 1.254 ns at the slow corner and by 0.48
 to 0.56 ns at the fast corner (``scripts/clock_report.tcl``). Line table 1
 (``u_line_loader/g_table[1]``) has the least lead, and its input hold keeps
-+0.185 ns at the slow corner (``runs/lead_rebuild.rst``). The lead is internal to the
-partition and does not change any port budget.
++0.185 ns at the slow corner (``runs/lead_rebuild.rst``). The lead is
+internal to the partition and does not change any port budget.
 
 
 5 Port Budgets
