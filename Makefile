@@ -150,8 +150,8 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 # ------------------------------------------------------------------------------
 # Release 1.1 opens every supply tap to the north edge by a metal-only ECO of
 # the released top (eco/taps.tcl, doc/plan.rst section 10.3). It changes
-# TopMetal2, TopVia2 and the TopMetal2 fill alone, and its variant is the
-# hand-off database. The released top is still built as before.
+# TopMetal2 and its fill alone, and its variant is the hand-off database.
+# The released top is still built as before.
 TAPS_RESULTS     = $(WORK_HOME)/results/$(PLATFORM)/hull_txbf/taps
 TAPS_FILL_CONFIG = $(WORK_HOME)/hull_txbf_fill_topmetal2.json
 $(shell $(FILL_RULES) $(TAPS_FILL_CONFIG) Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1)

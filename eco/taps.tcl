@@ -5,8 +5,8 @@
 
 # Metal-only ECO of the released top, run through the flow's 'run' target
 # with FLOW_VARIANT=taps from copies of the eco variant's final database and
-# SDC named eco_input.*. Only TopMetal2, TopVia2 and the TopMetal2 fill
-# change (doc/plan.rst section 10.3). The result is 6_1_fill.odb of the taps
+# SDC named eco_input.*. Only TopMetal2 and the TopMetal2 fill change
+# (doc/plan.rst section 10.3). The result is 6_1_fill.odb of the taps
 # variant, whose report and GDS steps the flow then runs as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
@@ -79,98 +79,18 @@ proc rows_of {net} {
 # ------------------------------------------------------------------------------
 # Row spacing
 # ------------------------------------------------------------------------------
-# The VDD and VSS trunk rows of a pair lie 2 um apart over the whole strip,
-# where TM2.bR asks for 5 um between wide straps that run side by side for
-# more than 50 um. Each VSS row gives up 3 um on its VDD side, with the ends
-# of the VSS stubs there, and its TopVia2 arrays are drawn again inside it.
-proc narrow_vss_row {row edge new_edge} {
-  set swire [$row getSWire]
-  set type  [$row getWireShapeType]
-  lassign [list [$row xMin] [$row yMin] [$row xMax] [$row yMax]] x0 y0 x1 y1
-  odb::dbSBox_destroy $row
-  if {$edge == $y1} {
-    set y1 $new_edge
-  } else {
-    set y0 $new_edge
-  }
-  odb::dbSBox_create $swire $::top_metal2 $x0 $y0 $x1 $y1 $type
-
-  set stubs 0
-  foreach box [metal_boxes $::vss] {
-    if {[$box xMax] - [$box xMin] >= $::row_length} {
-      continue
-    }
-    if {([$box yMax] == $edge || [$box yMin] == $edge) && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
-      set stub [list [$box getSWire] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
-      odb::dbSBox_destroy $box
-      lassign $stub stub_swire sx0 sy0 sx1 sy1 stub_type
-      if {$sy1 == $edge} {
-        set sy1 $new_edge
-      } else {
-        set sy0 $new_edge
-      }
-      odb::dbSBox_create $stub_swire $::top_metal2 $sx0 $sy0 $sx1 $sy1 $stub_type
-      incr stubs
-    }
-  }
-
-  set vias 0
-  foreach box [via_boxes $::vss] {
-    if {[$box yMin] < min($y0, $edge) || [$box yMax] > max($y1, $edge) || [$box xMax] < $x0 || [$box xMin] > $x1} {
-      continue
-    }
-    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      continue
-    }
-    set old     [$box getBlockVia]
-    set params  [$old getViaParams]
-    set pitch   [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
-    set minimum [$params getXTopEnclosure]
-
-    # Each array keeps its centre and its TopMetal1 shape and takes the rows
-    # of cuts that fit the narrower row about that centre. An array left as
-    # released would reach past the row, and the IR check then read 3.1% on
-    # VSS, against 0.76% with the arrays inside the row.
-    set centre  [lindex [$box getViaXY] 1]
-    set reach   [expr {min($centre - $y0, $y1 - $centre)}]
-    set rows    [expr {int((2 * ($reach - $minimum) + [$params getYCutSpacing]) / $pitch)}]
-    set name    "[$old getName]_rows$rows"
-    set via     [$::block findVia $name]
-    if {$via eq "NULL"} {
-      set old_array  [expr {[$params getNumCutRows] * $pitch - [$params getYCutSpacing]}]
-      set old_bottom [expr {$old_array + 2 * [$params getYBottomEnclosure]}]
-      set array      [expr {$rows * $pitch - [$params getYCutSpacing]}]
-      $params setNumCutRows $rows
-      $params setYTopEnclosure [expr {$reach - $array / 2}]
-      $params setYBottomEnclosure [expr {($old_bottom - $array) / 2}]
-      set via [odb::dbVia_create $::block $name]
-      $via setViaGenerateRule [$old getViaGenerateRule]
-      $via setViaParams $params
-    }
-    set swire [$box getSWire]
-    set x [lindex [$box getViaXY] 0]
-    set via_type [$box getWireShapeType]
-    odb::dbSBox_destroy $box
-    odb::dbSBox_create $swire $via $x $centre $via_type
-    incr vias
-  }
-  puts "Taps: VSS row at y [um $y0] to [um $y1], $stubs stub ends moved, $vias TopVia2 arrays drawn again"
-}
-
+# The grid draws the trunk rows of each pair 5 um apart (TM2.bR), and the
+# corridors below keep that spacing. A pair drawn closer stops the ECO. Rows
+# of 5 um or less, such as those along the south edge, are not wide.
 foreach vss_row [rows_of $vss] {
   foreach vdd_row [rows_of $vdd] {
     if {max([$vss_row yMax] - [$vss_row yMin], [$vdd_row yMax] - [$vdd_row yMin]) <= $wide_spacing} {
       continue
     }
-    set below [expr {[$vss_row yMin] - [$vdd_row yMax]}]
-    set above [expr {[$vdd_row yMin] - [$vss_row yMax]}]
-    if {$below >= 0 && $below < $wide_spacing} {
-      narrow_vss_row $vss_row [$vss_row yMin] [expr {[$vdd_row yMax] + $wide_spacing}]
-      break
-    }
-    if {$above >= 0 && $above < $wide_spacing} {
-      narrow_vss_row $vss_row [$vss_row yMax] [expr {[$vdd_row yMin] - $wide_spacing}]
-      break
+    set gap [expr {max([$vss_row yMin] - [$vdd_row yMax], [$vdd_row yMin] - [$vss_row yMax])}]
+    if {$gap < $wide_spacing} {
+      utl::error FLW 1200 "Taps: VSS row at y [um [$vss_row yMin]] and VDD row at y [um [$vdd_row yMin]]\
+        stand [um $gap] um apart"
     }
   }
 }

@@ -62,13 +62,44 @@ antenna-strict-self-test:
 # ------------------------------------------------------------------------------
 # TopMetal2 wide line space
 # ------------------------------------------------------------------------------
-# TM2.bR between two wide lines (scripts/tm2_spacing.drc), on the same GDS
-TM2_SPACING_DIR = $(CURDIR)/build/checks/tm2_spacing
+# TM2.bR between two wide lines (scripts/tm2_spacing.drc), on the GDS of both
+# top databases: name, GDS and top cell. The partition has no entry, since
+# it draws nothing on TopMetal2 and has only fill there (datatype 22), which
+# the rule does not read. The check fails a GDS without TopMetal2.
+TM2_SPACING_DIR   = $(CURDIR)/build/checks/tm2_spacing
+TM2_SPACING_GDS   = hull_txbf:$(TOP_ECO_RESULTS)/6_final.gds:hull_txbf \
+                    hull_txbf_taps:$(TAPS_RESULTS)/6_final.gds:hull_txbf
+TM2_SPACING_CASES = $(TM2_SPACING_DIR)/cases
 
-.PHONY: tm2-spacing
+# Level or case $(1), GDS $(2), top cell $(3); the line's status is the check's
+define tm2_spacing_run
+test -f $(2) || { echo "tm2-spacing: $(1): no file $(2)"; exit 1; }; \
+klayout -b -r scripts/tm2_spacing.drc -rd input=$(2) -rd topcell=$(3) \
+  -rd report=$(TM2_SPACING_DIR)/$(1).lyrdb > $(TM2_SPACING_DIR)/$(1).log 2>&1; \
+status=$$?; sed -n "s/^tm2_spacing: /tm2-spacing: $(1): /p" $(TM2_SPACING_DIR)/$(1).log; \
+grep -q '^tm2_spacing: .* TopMetal2 polygons' $(TM2_SPACING_DIR)/$(1).log || status=1
+endef
+
+.PHONY: tm2-spacing tm2-spacing-self-test
 tm2-spacing:
-	test -f $(ANTENNA_GDS) || { echo "tm2-spacing: no file $(ANTENNA_GDS)"; exit 1; }
 	mkdir -p $(TM2_SPACING_DIR)
-	klayout -b -r scripts/tm2_spacing.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
-	  -rd report=$(TM2_SPACING_DIR)/$(ANTENNA_TOP).lyrdb > $(TM2_SPACING_DIR)/$(ANTENNA_TOP).log 2>&1; \
-	  status=$$?; grep '^tm2_spacing: ' $(TM2_SPACING_DIR)/$(ANTENNA_TOP).log; exit $$status
+	failed=0; \
+	for entry in $(TM2_SPACING_GDS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; gds=$${rest%%:*}; top=$${rest#*:}; \
+	  ( $(call tm2_spacing_run,$$name,$$gds,$$top); exit $$status ) || failed=$$((failed + 1)); \
+	done; \
+	echo "tm2-spacing: $$failed of $(words $(TM2_SPACING_GDS)) databases failed"; \
+	test $$failed -eq 0
+
+# Two 20 um lines 2 um and 4.99 um apart over 100 um must fail, and each
+# other case must pass (tests/cases/tm2_spacing/tm2_cases.py)
+tm2-spacing-self-test:
+	mkdir -p $(TM2_SPACING_DIR)
+	$(PYTHON_EXE) tests/cases/tm2_spacing/tm2_cases.py $(TM2_SPACING_CASES) > $(TM2_SPACING_DIR)/cases.txt
+	test $$(wc -l < $(TM2_SPACING_DIR)/cases.txt) -eq 5
+	while read -r name expected; do \
+	  if ( $(call tm2_spacing_run,$$name,$(TM2_SPACING_CASES)/$$name.gds,$$name); exit $$status ); then \
+	    result=pass; else result=fail; fi; \
+	  echo "tm2-spacing self-test: $$name expected $$expected, got $$result"; \
+	  test $$result = $$expected || exit 1; \
+	done < $(TM2_SPACING_DIR)/cases.txt

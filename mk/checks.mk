@@ -252,9 +252,9 @@ mutant-proofs:
 # ------------------------------------------------------------------------------
 # Supply shapes below TopMetal2
 # ------------------------------------------------------------------------------
-# Stands in for the frozen check's exception of VSS in the tap ECO's
-# sign-off configuration. The release's database built with an earlier
-# draft of the ECO, whose TopVia2 arrays moved, gave 392 differences.
+# Every VDD and VSS shape up to TopMetal1 of the tap ECO against the
+# release. The release's database built with an earlier draft of the ECO,
+# whose TopVia2 arrays moved, gave 392 differences.
 SUPPLY_START ?= $(TOP_ECO_RESULTS)/6_final.odb
 SUPPLY_FINAL ?= $(TAPS_RESULTS)/6_final.odb
 

@@ -19,7 +19,7 @@ CI_MAKEFILE = $(firstword $(MAKEFILE_LIST))
 # The bench and the flow run side by side: the bench's build is the longest
 # single step, and the two together stay within the machine's memory.
 CI_BENCH_LANE = model elaboration xcheck xcheck_self_test bist_order sram_lead_self_test antenna_self_test \
-                taps_check_self_test signoff_top design_part
+                tm2_spacing_self_test taps_check_self_test signoff_top design_part
 CI_FLOW_LANE  = part_place early_part floorplan floorplan_self_test top_synth early_top
 CI_STEPS      = $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 
@@ -104,6 +104,10 @@ ci_sram_lead_self_test:
 .PHONY: ci_antenna_self_test
 ci_antenna_self_test:
 	$(MAKE) --no-print-directory antenna-strict-self-test
+
+.PHONY: ci_tm2_spacing_self_test
+ci_tm2_spacing_self_test:
+	$(MAKE) --no-print-directory tm2-spacing-self-test
 
 .PHONY: ci_taps_check_self_test
 ci_taps_check_self_test:

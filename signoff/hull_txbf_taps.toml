@@ -19,20 +19,14 @@ gds   = "$results/6_final.gds"
 # ----------------------------------------------------------------------------
 # Frozen
 # ----------------------------------------------------------------------------
-# The ECO may change TopMetal2, TopVia2 and the TopMetal2 fill alone
-# (eco/taps.tcl), so every layer below them is held. The supply tap pins
-# change their shapes by design, and pins compares signal pins alone. The
-# TopVia2 arrays of the narrowed VSS rows are drawn again with fewer rows of
-# cuts about the same centre and keep their TopMetal1 shapes, but the check
-# counts one of them as a TopMetal1 change of VSS, so VSS is excepted.
-# scripts/check_supply_tm1.tcl (make supply-tm1) shows every VDD and VSS
-# shape on Metal1 to TopMetal1 unchanged instead.
+# The ECO changes TopMetal2 and the TopMetal2 fill alone (eco/taps.tcl), so
+# every layer below them is held, VDD and VSS included. The supply tap pins
+# change their shapes by design, and pins compares signal pins alone.
 [frozen]
 start  = "$release/6_final.odb"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["VSS"]
-reason = "release 1.1 opens the supply taps to the north edge on TopMetal2 (doc/plan.rst section 10.3); VSS is excepted, since its TopVia2 arrays are redrawn inside the narrowed rows with their TopMetal1 shapes unchanged (make supply-tm1)"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+          "TopVia2"]
 
 [[goal]]
 figure = "cells_added"

@@ -29,10 +29,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 50.00 -offset 10.0
 # there, the upper row feeds the north band and carries the taps, and
 # feeds.tcl joins the two over every partition strap. The lower row has VDD
 # to the south and the upper row VSS, so that the two VSS straps face each
-# other across the partition edge. Each row
-# is a pair of 20 um straps that ends about 14 um inside the partitions'
-# or the core's north edge. Offsets run from the core's south edge to the
-# first strap's centre line.
+# other across the partition edge. Each row is a pair of 20 um straps that
+# ends about 14 um inside the partitions' or the core's north edge. Offsets
+# run from the core's south edge to the first strap's centre line.
+#
+# The straps of a pair stand 5 um apart, since TopMetal2 asks that much
+# between lines wider than 5 um over a parallel run of more than 50 um
+# (TM2.bR), and these run side by side over the whole strip.
 set partition_top 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "txbf_part"} {
@@ -42,11 +45,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 set partition_top [expr {$partition_top / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
 
-set lower_row [expr {$partition_top - 13.60 - 32.00 - $core_y0}]
-set upper_row [expr {$core_y1 - 14.54 - 32.00 - $core_y0}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 20.00 -spacing 2.00 -pitch 2000.0 -offset $lower_row \
-  -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width 20.00 -spacing 2.00 -pitch 2000.0 -offset $upper_row
+set trunk_width   20.00
+set trunk_spacing  5.00
+set trunk_reach   [expr {$trunk_width * 1.5 + $trunk_spacing}]
+set lower_row [expr {$partition_top - 13.60 - $trunk_reach - $core_y0}]
+set upper_row [expr {$core_y1 - 14.54 - $trunk_reach - $core_y0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $trunk_width -spacing $trunk_spacing -pitch 2000.0 \
+  -offset $lower_row -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width $trunk_width -spacing $trunk_spacing -pitch 2000.0 \
+  -offset $upper_row
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
