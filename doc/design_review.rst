@@ -192,15 +192,15 @@ check that ran and still fails.
        line commands are refused until software sets it.
      - bench ``+test=registers``, ``+test=bist_apb``
    * - T1
-     - The VSS and VDD trunk rows of each pair stand 2 um apart over the
+     - The VSS and VDD trunk rows of each pair stood 2 um apart over the
        whole strip, both wider than 5 um, where TopMetal2 asks 5 um between
        wide shapes that run side by side for more than 50 um.
      - serious
-     - The ECO takes 3 um from each VSS row on its VDD side. The TopVia2
-       arrays stay as released, and their TopMetal2 reaches the old edge
-       over 14 um at most.
-     - ``make tm2-spacing`` (two markers on the release's GDS, none on the
-       ECO's) and ``signoff`` drc of the ECO (run top-20t)
+     - The grid draws the rows of each pair 5 um apart, so that the released
+       top meets the rule as well as the ECO, and the ECO stops on a pair
+       drawn closer.
+     - ``make tm2-spacing`` on the GDS of both top databases (runs top-22e
+       and top-22t), whose self-test fails pairs 2 and 4.99 um apart
    * - T2
      - With the VSS taps east of the VDD taps and the VDD row cut next to
        them, the pieces at the strip's ends are fed from one side and the

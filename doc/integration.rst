@@ -252,7 +252,7 @@ pins are ``pg_pin`` groups on the rails ``VDD`` and ``VSS``.
 ``make arc_compare`` times each model in a one-instance wrapper and the flat
 netlist under the same port constraints, in mode ``func``, and fails on a
 port that differs by more than 0.040 ns. The largest differences of run
-top-21t, model less flat, are listed below.
+top-22t, model less flat, are listed below.
 
 =======  ==========================  ==========
 Corner   Port and check              Difference
@@ -308,10 +308,11 @@ abstract shows it on the boundary. The taps are listed below (x in um).
      - 6,654.80 to 6,674.80
      - 6,261.80 to 6,281.80
 
-The VDD pins run from y = 1,401.86 um and the VSS pins from 1,379.86 um, both
+The VDD pins run from y = 1,401.86 um and the VSS pins from 1,376.86 um, both
 to the edge at 1,440.18 um. The upper VDD row spans y = 1,401.86 to
 1,421.86 um in five pieces, cut 5 um clear of each VSS pin, and the VSS row
-south of it spans y = 1,379.86 to 1,396.86 um and x = 11.80 to 7,065.60 um.
+5 um south of it spans y = 1,376.86 to 1,396.86 um and x = 11.80 to
+7,067.80 um.
 Each VSS pin passes through its cut, and each VDD pin stands at the centre of
 its piece. Every piece is also fed from below through its own TopVia2 arrays.
 No other shape and no fill lies over a pin, and the TopMetal2 fill keeps
@@ -352,21 +353,21 @@ less the four partitions.
    * - top's own cells
      - 5.2
      - 4.8
-     - top-21e
+     - top-22e
    * - whole block, peak
      - 234.8
      - 217
-     - top-21e
+     - top-22e
    * - whole block, 1.25 times peak
      - 294
      - 272
      - load of the IR limit
 
 The current of each tap at peak load is listed below, from sign-off's drop
-analysis of run top-21t, which feeds all ten taps at the same voltage. The
-chip's grid must carry 1.25 times these figures to each pin. The widest need
-is 67.5 mA into ``VSS_tap4``, 4.2 um of TopMetal2 at the kit's limit of 16 mA
-per um, against the pin's 20 um.
+analysis of run top-22t, which feeds all ten taps at the same voltage
+(``scripts/tap_currents.py``). The chip's grid must carry 1.25 times these
+figures to each pin. The widest need is 68.2 mA into ``VSS_tap4``, 4.3 um of
+TopMetal2 at the kit's limit of 16 mA per um, against the pin's 20 um.
 
 .. list-table::
    :header-rows: 1
@@ -378,30 +379,30 @@ per um, against the pin's 20 um.
      - ``VDD_tap`` at 1.25 x
      - ``VSS_tap`` at 1.25 x
    * - 0
-     - 52.01
-     - 27.15
-     - 65.01
-     - 33.94
+     - 52.00
+     - 26.99
+     - 65.00
+     - 33.74
    * - 1
-     - 49.94
-     - 48.56
-     - 62.42
-     - 60.70
+     - 49.92
+     - 47.85
+     - 62.40
+     - 59.81
    * - 2
-     - 44.75
-     - 39.60
-     - 55.94
-     - 49.50
+     - 44.74
+     - 41.21
+     - 55.93
+     - 51.51
    * - 3
-     - 40.65
-     - 48.09
-     - 50.81
-     - 60.11
+     - 40.67
+     - 46.76
+     - 50.84
+     - 58.45
    * - 4
-     - 30.06
-     - 53.99
-     - 37.57
-     - 67.49
+     - 30.07
+     - 54.59
+     - 37.59
+     - 68.24
 
 The taps of a rail do not share the load evenly, since they stand at
 different distances from the loads. ``VSS_tap0`` lies at the strip's west
@@ -466,13 +467,13 @@ the partition's straps were widened.
      - 0.87%
      - top-18e2
    * - top, peak, 14 um straps
-     - 0.55%
-     - 0.50%
-     - top-21e
+     - 0.56%
+     - 0.49%
+     - top-22e
    * - top, peak, taps opened to the north edge
-     - 0.69%
-     - 0.76%
-     - top-21t
+     - 0.70%
+     - 0.75%
+     - top-22t
 
 The top's analysis feeds each partition through its supply pins, which are its
 TopMetal1 straps, from their north ends, so the top's figure counts the
@@ -480,7 +481,7 @@ partition's strap resistance once more. With 5 um straps both levels missed
 their share at peak. With 14 um straps each level stays within its share on
 both rails. The tap ECO feeds each rail at the north ends of its pins, and
 the cuts of the VDD row and the places of the taps add 0.14 points on VDD and
-0.26 on VSS in top-21t (``runs/top_taps.rst`` for top-20t).
+0.26 on VSS in top-22t (``runs/top_taps.rst`` for top-20t).
 
 
 4 Clocks
@@ -563,7 +564,7 @@ below in ns, as the mean of the early and the late arrival.
      - 2.96
      - 1.89
      - 1.31
-     - top-21e sign-off
+     - top-22e sign-off
    * - ``clk`` port to the partitions' clock pins
      - 1.12 to 1.20
      - 0.72 to 0.78
@@ -578,17 +579,17 @@ below in ns, as the mean of the early and the late arrival.
      - 2.94
      - 1.85
      - 1.26
-     - top-21e sign-off
+     - top-22e sign-off
    * - ``tck`` port to its registers, mean
      - 0.60
      - 0.39
      - 0.27
-     - top-21e sign-off
+     - top-22e sign-off
 
 The partition pin figures are the late arrivals of ``scripts/clock_report.tcl``
 on the ECO database of top-21e with the flow's extraction, less the latency of
 part-16e's timing views. The skew figure of sign-off over the top's own
-registers is 0.20 ns (top-21e).
+registers is 0.20 ns (top-22e).
 
 4.3 SRAM Clock Lead
 -------------------
@@ -943,7 +944,7 @@ the same form on the earlier outline.
 The abstract carries no antenna values. Every input port of the top has an
 sg13g2_antennanp diode beside its first gate. Run top-21 adds 255 more, one
 beside each further gate on the nets that reach the partitions' inputs, and
-the top's merged GDS of top-21t shows no marker under the strict antenna
+the top's merged GDS of top-22t shows no marker under the strict antenna
 deck. The chip's router cannot see those gates, so the chip's own antenna
 check must read the merged GDS.
 
@@ -955,11 +956,18 @@ The following was not checked, or rests on an estimate.
 
 * The chip's wires to the tap pins were not drawn or checked here. Inside
   the block each pin's corridor was checked by ``make taps-check``, and the
-  spacing of the wide TopMetal2 rows by ``make tm2-spacing``, on run top-21t.
+  spacing of the wide TopMetal2 rows by ``make tm2-spacing``, on runs
+  top-22e and top-22t.
 * The pins of the top's own ports stand 0.96 or 1.44 um apart, against 2.88
-  or 3.36 um on the earlier outline of run top-18e2. Run top-21e routed them
+  or 3.36 um on the earlier outline of run top-18e2. Run top-22e routed them
   inside the block, and its routing and DRC passed in sign-off. The chip's
   wires to them were not checked.
+* The hand-off set is that of runs part-16e, top-22e and top-22t. The pin
+  positions of sections 1.2 and 1.3, the partition pin arrivals of section
+  4.2, the scan chain lengths of section 7.2 and the abstract of section 8
+  were measured on top-21e and top-21t and not again. The two tops come from
+  the same inputs apart from the TopMetal2 trunk rows, and the signal routing
+  of top-22e has 20 um less wire than that of top-21e.
 * The drop is static only. Dynamic drop was not judged, and current density
   only for the tap pins (section 3.2).
 * Timing takes the corner's voltage at every cell and is not derated for the

@@ -772,15 +772,20 @@ pins. Metal5 is not strapped over the standard cells, because pdngen did not
 finish a grid that crossed the rails' via stacks with Metal5 straps (run
 part-1), and the TopMetal1 straps set the drop.
 
-The top adds a TopMetal2 trunk of two rows of 20 um straps along the strip.
-The upper row lies in the north band and carries the five taps per rail. The
-lower row runs across the strip over the partitions' north edges and meets
-their TopMetal1 straps. Every partition strap is joined to the upper row of
-its net: the VSS rows face each other across the partition edge and join by a
-TopMetal2 stub, and a VDD strap joins through a TopMetal2 stub from its north
-end and a TopMetal1 feed in the band. No top wire enters a partition's
-TopMetal1 obstruction. The top has its own TopMetal1 straps over the top logic
-region, the bands and the channels. TopMetal2 carries power only.
+The top adds a TopMetal2 trunk of two rows along the strip, each a pair of 20
+um straps 5 um apart, since TopMetal2 asks for 5 um between lines wider than 5
+um that run side by side for more than 50 um (TM2.bR). The upper row lies in
+the north band and carries the five taps per rail. The VSS strap of that row
+spans y 1,376.86 to 1,396.86 um and the VDD strap north of it y 1,401.86 to
+1,421.86 um. The lower row runs across the strip over the partitions' north
+edges and meets their TopMetal1 straps, with its VDD strap at y 1,290.86 to
+1,310.86 um and its VSS strap at y 1,315.86 to 1,335.86 um. Every partition
+strap is joined to the upper row of its net: the VSS rows face each other
+across the partition edge and join by a TopMetal2 stub, and a VDD strap joins
+through a TopMetal2 stub from its north end and a TopMetal1 feed in the band.
+No top wire enters a partition's TopMetal1 obstruction. The top has its own
+TopMetal1 straps over the top logic region, the bands and the channels.
+TopMetal2 carries power only.
 
 Decap fills at least half of the filler area and is placed before detailed
 routing. Density fill on Metal2 to Metal5 uses shapes from 5 x 2 um down to
@@ -850,16 +855,16 @@ window and the real taps, decides.
 Release 1.0 put each tap pin on its trunk row. The VDD row lies north of the
 VSS row, and a row of TopMetal2 fill ran between the VDD row and the north
 edge. A chip wire on TopMetal2, the top layer, thus reached a VDD tap only
-across fill and a VSS tap not at all. Release 1.1 changes TopMetal2, TopVia2
-and their fill alone, by a metal-only ECO on the released database
-(``eco/taps.tcl``). Every cell, every signal wire and every layer up to
-TopMetal1 stay as released.
+across fill and a VSS tap not at all. Since release 1.1 a metal-only ECO on
+the released database (``eco/taps.tcl``) opens the taps, and it changes
+TopMetal2 and its fill alone. Every cell, every signal wire, every TopVia2
+array and every layer up to TopMetal1 stay as released.
 
 The strip is cut into five equal sections of 1,414.08 um. Each section holds
 one tap of each rail, and every tap is a 20 um wide TopMetal2 pin that runs
 over its own row to the die's north edge at y 1,440.18 um. The VDD row spans
 y 1,401.86 to 1,421.86 um and x 36.80 to 7,042.80 um. The VSS row south of it
-spans x 11.80 to 7,065.60 um.
+spans x 11.80 to 7,067.80 um.
 
 The VSS corridors pass through cuts in the VDD row, so the places of the VSS
 taps decide the pieces of the VDD row. VSS tap 0 stands at the VSS row's west
@@ -944,19 +949,14 @@ the pieces (x in um).
      - 10
      - 4
 
-TopMetal2 needs 5 um between shapes wider than 5 um that run side by side
-for more than 50 um (TM2.bR). Release 1.0 left the rows of each pair 2 um
-apart over the whole strip. The ECO therefore takes 3 um from each VSS row
-on its VDD side, so that the upper VSS row spans y 1,379.86 to 1,396.86 um
-and the lower one y 1,318.86 to 1,335.86 um, with the ends of the VSS stubs
-between them. Each of the 196 TopVia2 arrays on the VSS rows is drawn again
-with 7 rows of cuts in place of 10 about its own centre, so that its cuts and
-its TopMetal2 lie inside the narrower row. Its TopMetal1 shape stays as
-released. Beside a VSS corridor, VDD
-metal runs for at most 38.32 um, from the VDD row's south edge to the die
-edge, where the rule asks for 2 um and the cuts give 5 um. A VSS tap's edge
-stands 5 um or more from any VDD shape, so that the chip's wires of the two
-rails may run side by side at the 5 um spacing.
+The rows of each pair stand 5 um apart as the grid draws them (section
+10.1), and the ECO stops if it finds a pair closer than that (TM2.bR). It
+leaves every row and every TopVia2 array as released, apart from the cuts
+in the VDD row. Beside a VSS corridor, VDD metal runs for at most 38.32 um,
+from the VDD row's south edge to the die edge, where the rule asks for 2 um
+and the cuts give 5 um. A VSS tap's edge stands 5 um or more from any VDD
+shape, so that the chip's wires of the two rails may run side by side at the
+5 um spacing.
 
 The corridor width comes from each tap's current at 1.25 times peak load,
 against the technology LEF's DC limits (DCCURRENTDENSITY AVERAGE) of 16 mA

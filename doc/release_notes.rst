@@ -2,7 +2,71 @@
 hull-txbf Release Notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of hull-txbf was built and signed off at commit f7f3ed8. It
+draws the top's TopMetal2 trunk rows 5 um apart and keeps the RTL, the
+partition and the rest of the flow of release 1.2.
+
+1.1 Changes
+-----------
+
+The changes of release 1.3 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Change
+     - Why
+     - Runs and checks
+   * - The straps of each TopMetal2 trunk row 5 um apart in the grid, each
+       row's outer edge in place (``flow/hull_txbf/pdn.tcl``)
+     - The straps stood 2 um apart over the whole strip, where TM2.bR asks
+       for 5 um between lines wider than 5 um over a run of more than
+       50 um, and the released top broke it twice.
+     - top-22e, ``make tm2-spacing``
+   * - The tap ECO keeps every trunk row and TopVia2 array and stops on a
+       pair of wide rows closer than 5 um
+     - The rows no longer need narrowing.
+     - top-22t, ``signoff`` frozen with VDD, VSS and TopVia2 held
+   * - ``make tm2-spacing`` reads the GDS of both top databases, with a
+       self-test of five drawn pairs in CI
+     - The check read only the tap ECO's GDS.
+     - ``make tm2-spacing-self-test``
+
+1.2 Runs
+--------
+
+The release rests on the runs listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - How it was made
+     - Result
+   * - part-16, part-16e, top-22, top-22e, top-22t
+     - ``make all NUM_CORES=8`` on a new machine from an empty build folder
+       at commit f7f3ed8
+     - partition figures equal to release 1.2's
+   * - sign-off, release
+     - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` at commit
+       f7f3ed8 on the same checkout
+     - SIGNOFF PASS on ``txbf_part``, ``hull_txbf`` and ``hull_txbf_taps``
+       (30, 31 and 32 groups), all 16 steps passed in 55 min 26 s
+   * - hand-off set
+     - ``make views`` and ``make arc_compare`` at commit f7f3ed8 on the same
+       checkout
+     - 319 parts with their manifest, models within 27 ps of flat timing
+
+The figures of release 1.3 are in the README's table of targets and in
+``runs/top_trunk_spacing.rst``. Its open items are listed in the README's
+section 1.
+
+2 Release 1.2
 =============
 
 Release 1.2 of hull-txbf was built and signed off at commit 3c91935. It
@@ -10,7 +74,7 @@ rebuilds both levels from RTL with the SRAM clock lead of plan.rst section
 6.2 and two mended crossings of the top, and keeps the flow, the floorplans
 and the supply tap ECO of release 1.1.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes of release 1.2 are listed below.
@@ -50,7 +114,7 @@ The changes of release 1.2 are listed below.
      - The three sign-off runs one after another took about three hours.
      - ``make signoff`` at commit 3c91935
 
-1.2 Runs
+2.2 Runs
 --------
 
 The release rests on the runs listed below.
@@ -81,10 +145,10 @@ The release rests on the runs listed below.
      - 319 parts with their manifest, models within 27 ps of flat timing
 
 The figures of release 1.2 are in the README's table of targets and in
-``runs/lead_rebuild.rst``. Its open items are listed in the README's
-section 1.
+``runs/lead_rebuild.rst``. Its open items were those of the README's
+section 1 at commit 449b1a6.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of hull-txbf was built and signed off at commit ab67b09. Its
@@ -94,7 +158,7 @@ only. It changes the top by a
 metal-only ECO and leaves the RTL, the partition and the released top's
 flow as they were, so that ``make`` still builds part-15e and top-20e.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes of release 1.1 are listed below.
@@ -141,7 +205,7 @@ The changes of release 1.1 are listed below.
      - The documents named a removal check of +7 ps that has +0.998 ns.
      - ``runs/part_hold_lead.rst``, plan.rst section 6.2
 
-2.2 Runs
+3.2 Runs
 --------
 
 The release rests on the runs listed below.
@@ -170,7 +234,7 @@ The release rests on the runs listed below.
        e57e6ce on the same checkout
      - 318 parts with their manifest, models within 28 ps of flat timing
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures that release 1.1 changes are listed below. All others are those
@@ -186,14 +250,14 @@ Mutants caught, partition              26/30, 18/20  28/30, 18/20
 Mutants caught, top                    26/30, 19/20  27/30, 19/20
 =====================================  ============  ============
 
-2.4 Open Items
+3.4 Open Items
 --------------
 
 The open items of release 1.1 are listed in the README's section 1. The
 hand-off set is not part of the ``make signoff`` run and was built after it
 from the signed-off databases (``runs/top_taps.rst``, section 5).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of hull-txbf is commit 28f2f20. It holds
@@ -202,7 +266,7 @@ hooks, the sign-off configurations with the specification's limits, and the
 documents. Both levels were built by ``make signoff`` from a clean checkout and
 give SIGNOFF PASS with ``signoff run --release``.
 
-4 Contents
+5 Contents
 ==========
 
 The release contains the files listed below. The built views and reports are
@@ -237,7 +301,7 @@ them from it.
        timing and IR reports, flat timing and the netlist runs, with
        ``MANIFEST.txt``
 
-5 Runs
+6 Runs
 ======
 
 The release rests on the runs listed below. Their records are in ``runs/``.
@@ -273,7 +337,7 @@ The release rests on the runs listed below. Their records are in ``runs/``.
      - 315 files in ``build/views``, each traced to its run in
        ``MANIFEST.txt``
 
-6 Figures
+7 Figures
 =========
 
 The main figures of the release are listed below. The README's table holds
@@ -309,7 +373,7 @@ Flat timing of the top with all four partitions passed in all six sessions
 (+0.599 ns setup and +0.016 ns hold at the slow corner, +2.955 and +0.034 ns
 at the fast corner).
 
-7 Open Items
+8 Open Items
 ============
 
 The release is signed off. The items below stay open.
@@ -327,7 +391,7 @@ The release is signed off. The items below stay open.
   to 3.4 ns at the slow corner, and the next rebuild builds 1.1 ns.
 * Eleven mutants survive above the limits and have no further tests.
 
-8 Rebuilding
+9 Rebuilding
 ============
 
 The release is rebuilt from its checkout with the tools of the README's

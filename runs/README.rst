@@ -28,7 +28,9 @@ hold margin of commit 1b26004. Run top-20t is the supply tap ECO of commit
 ab67b09 on top-20e, rebuilt with both levels from a clean checkout of
 commit 8416850. Runs part-16 to top-21t are ``make all`` on a new machine
 with the flow of commit 3c91935, and their sign-off ``make signoff`` at that
-commit. Runs part-15 to top-19e are ``make signoff``
+commit. Runs top-22 to top-22t are ``make all`` and ``make signoff`` on
+another new machine at commit f7f3ed8, with part-16 and part-16e built again
+from the same inputs and equal figures. Runs part-15 to top-19e are ``make signoff``
 from a clean checkout of commit 3e12c01, probe top-19p ran that commit's top
 to global route on the views of part-14e, and top-20 and top-20e are top-19
 routed again with the repeater diodes of commit e825f2e. The signoff
@@ -562,6 +564,26 @@ the detailed router's own.
      - 0
      - 0 (signoff drc)
      - 90%
+   * - `Trunk rows 5 um apart <top_trunk_spacing.rst>`_
+     - top-22e
+     - hull_txbf
+     - final, full signoff (PASS)
+     - +0.729 signoff, all modes
+     - 0
+     - +0.092 signoff, all modes
+     - 0
+     - 0 (signoff drc), 0 TM2.bR markers
+     - 90%
+   * - `Trunk rows 5 um apart <top_trunk_spacing.rst>`_
+     - top-22t
+     - hull_txbf
+     - metal-only ECO of top-22e, full signoff (PASS)
+     - +0.729 signoff, all modes
+     - 0
+     - +0.092 signoff, all modes
+     - 0
+     - 0 (signoff drc), 0 TM2.bR markers
+     - 90%
 
 The runs of ``signoff`` on the top's function checks are listed below. Run
 fn-1 used the bench of commit 53814cf, run fn-2 that of commit b0cb59f and
@@ -616,7 +638,7 @@ The partition of run part-16 after routing:
 The global route of run part-10 (``make part_route_probe``) left no
 overflowing cell, so its congestion map has nothing to mark and is not kept.
 
-The top of run top-21 after routing:
+The top of run top-22 after routing:
 
 .. image:: hull_txbf_layout.png
 
@@ -628,4 +650,4 @@ routing, so their figures are estimates. The top of runs top-16 to top-16f
 was built on the views of run part-13e2 and signed off with those of
 part-13e3. The top of runs top-17 to top-18e2 was built and signed off on the
 views of part-14e, that of runs top-19 to top-20e on those of part-15e, and
-that of runs top-21 to top-21t on those of part-16e.
+that of runs top-21 to top-22t on those of part-16e.
